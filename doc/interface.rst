@@ -1,0 +1,335 @@
+Chojnicea-BRX interface
+=======================
+
+Every signal has its own pad. The 78 pads are 62 signal pads, six VDD and six
+VSS core pads, and two IOVDD and two IOVSS pads. Timing at the pads is pin
+timing.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Timed against
+     - Pad side
+   * - ``clk_smp``
+     - in
+     - 1
+     - clock, 20.48 MHz
+     - west
+   * - ``smp_data``
+     - in
+     - 20
+     - ``clk_smp`` rising; I in [19:10], Q in [9:0], two's complement
+     - west, north-west
+   * - ``smp_chan``
+     - in
+     - 1
+     - ``clk_smp``
+     - west, north-west
+   * - ``smp_gate``
+     - in
+     - 2
+     - ``clk_smp``; burst gate, bit c for channel c
+     - west, north-west
+   * - ``smp_gap_end``
+     - in
+     - 2
+     - ``clk_smp``; gap-end strobe, bit c for channel c
+     - west, north-west
+   * - ``clk_mac``
+     - out
+     - 1
+     - core/6, forwarded
+     - east, north-east
+   * - ``mac_data``
+     - out
+     - 16
+     - ``clk_mac`` rising; I byte in [15:8], Q byte in [7:0], bus-invert coded
+     - east, north-east
+   * - ``mac_inv``
+     - out
+     - 2
+     - ``clk_mac``; [1] inverts [15:8], [0] inverts [7:0]
+     - east, north-east
+   * - ``mac_valid``, ``mac_chan``, ``mac_sob``, ``mac_eob``
+     - out
+     - 4
+     - ``clk_mac``
+     - east, north-east
+   * - ``clk_core``
+     - in
+     - 1
+     - clock, 122.88 MHz
+     - south, first pad at the south-west corner
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous, active low
+     - south
+   * - ``clk_cfg``
+     - in
+     - 1
+     - clock, 10 MHz
+     - south
+   * - ``cfg_in``, ``cfg_frame``
+     - in
+     - 2
+     - ``clk_cfg`` rising
+     - south
+   * - ``cfg_out``
+     - out
+     - 1
+     - ``clk_cfg`` rising
+     - south
+   * - ``test_mode``, ``scan_en``, ``bist_en``
+     - in
+     - 3
+     - static (``scan_en`` switches between shift and capture)
+     - south
+   * - ``scan_in``
+     - in
+     - 2
+     - the shift clock
+     - south
+   * - ``scan_out``
+     - out
+     - 2
+     - the shift clock
+     - south
+
+.. list-table:: Pad timing
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Load
+   * - ``smp_*``
+     - ``clk_smp``
+     - 2 ns minimum, 22 ns maximum
+     -
+     -
+   * - ``mac_*``, ``clk_mac``
+     - ``clk_mac``
+     -
+     - 0 ns minimum, 22 ns maximum
+     - 10 pF or less
+   * - ``cfg_*``
+     - ``clk_cfg``
+     - 0 ns minimum, 40 ns maximum
+     - 0 ns minimum, 40 ns maximum
+     -
+
+Sample bus
+----------
+
+The front end drives one complex sample on every ``clk_smp`` cycle, tagged by
+``smp_chan``. ``smp_gate[c]`` is high for the samples of a burst on channel c
+and is read only on words tagged c. A burst on channel c begins with the first
+word tagged c that has ``smp_gate[c]`` high and ends with the first later
+word tagged c that has it low.
+
+``smp_gap_end[c]`` is a strobe of one ``clk_smp`` cycle, 20 us or more ahead
+of the burst's first sample. A strobe belongs to the word of the same cycle,
+whatever its tag, and takes effect after that word. Both strobes may arrive
+in one cycle. A strobe on channel c while a burst is open on c is a protocol
+error: it is ignored and sets ``STATUS.STROBE_IN_BURST[c]``.
+
+MAC bus
+-------
+
+One beat leaves on each ``clk_mac`` rising edge. A beat with ``mac_valid`` high
+carries one symbol of channel ``mac_chan``: the I soft decision in
+``mac_data[15:8]`` and Q in ``mac_data[7:0]``, before bus-invert coding.
+``mac_sob`` marks the first symbol of a burst and ``mac_eob`` the last.
+Symbols of one channel leave in order. Symbols of the two channels
+interleave in the order in which the equalizer finishes them.
+
+An abort beat has ``mac_valid`` and ``mac_eob`` high, ``mac_sob`` low, and I
+and Q of -128 (0x80 before coding). It closes a burst that had sent ``mac_sob``
+when the core datapath was reset, BIST was entered or the sample side was
+reset. No abort beat is sent for a burst that had not yet sent ``mac_sob``.
+
+With ``mac_valid`` low the coded lines hold their previous state.
+
+Bus-invert coding
+~~~~~~~~~~~~~~~~~
+
+Each byte lane (``mac_data[15:8]`` with ``mac_inv[1]``, ``mac_data[7:0]`` with
+``mac_inv[0]``) is coded on its own against the lane's nine lines as last
+driven. Let t be the number of the nine lines that would toggle if the byte
+were sent as it is with the invert line low. If t is 5 or more the byte is
+sent inverted with the invert line high, otherwise as it is with the invert
+line low. The two choices toggle t and 9 - t lines, so no lane toggles more
+than four of its nine lines on any beat. The MAC decodes a byte as the lines
+XOR its invert line. After the core hard reset all lines are low.
+
+Launch phase
+~~~~~~~~~~~~
+
+``clk_mac`` rises on the core edge at which the divide-by-6 phase returns to
+0, is high for phases 0 to 2 and low for 3 to 5. The MAC bus registers load
+on the core edge at which the phase goes from 1 to 2, four core cycles before
+the ``clk_mac`` rising edge, and hold for six core cycles.
+
+Configuration ring
+------------------
+
+The ring is a 32-bit shift register on ``clk_cfg``. While ``cfg_frame`` is
+high, each rising edge of ``clk_cfg`` shifts ``cfg_in`` into bit 0 and the
+register moves up, and ``cfg_out`` shows bit 31. A frame is 32 edges with
+``cfg_frame`` high. The first rising edge with ``cfg_frame`` low after a
+frame ends it, and the word then held is the chip's command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - 1 write, 0 read
+   * - 30:24
+     - register address
+   * - 23:16
+     - zero; a word with any of them set is ignored
+   * - 15:0
+     - write data, or the read data on the way out
+
+A read returns its data in the next frame: when the core answers, bits 15:0
+of the shift register take the register's value and bits 31:16 keep the
+command. A write takes effect in the core within 10 ``clk_cfg`` cycles of the
+frame's end. Frames must be separated by at least 12 ``clk_cfg`` cycles with
+``cfg_frame`` low, which covers the handshake.
+
+Addresses 0x7E and 0x7F belong to the ring's own stage and answer at once.
+Every other address crosses into the core domain by a request and
+acknowledge handshake. While the ring side sees the core datapath in reset
+it drops such a transfer, leaves the shift register as it was, and sets
+``RING_STATUS.DROPPED``.
+
+Registers
+---------
+
+Registers are 16 bits. RW registers are reset by the core hard reset, status
+and counters by the core datapath reset. Unlisted addresses read 0 and ignore
+writes. RW1C bits clear where a 1 is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0xB2C0 + ``PRED_ORDER``
+     - chip identity and the synthesized order
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - ``PRED_ORDER`` + 0x20
+     - [3:0] ``ORDER``, run-time predictor order, 1 to ``PRED_ORDER``
+       (other values are taken as ``PRED_ORDER``); [6:4] ``AVG_SHIFT``, the
+       averaging shift S, 0 to 7
+   * - 0x02, 0x03
+     - ``EQ_CFG0``, ``EQ_CFG1``
+     - RW
+     - see the equalizer chapter
+     - channel 0 and channel 1 equalizer settings
+   * - 0x04
+     - ``STATUS``
+     - RW1C
+     - 0
+     - sticky: [0] ``OVERFLOW``, [2:1] ``ABANDONED[1:0]``,
+       [4:3] ``STALE_TAPS[1:0]``, [6:5] ``STROBE_IN_BURST[1:0]``,
+       [8:7] ``ABORT[1:0]``, [9] ``QUEUE_FULL``, [11:10] ``BUFFER_OVERRUN[1:0]``
+   * - 0x05, 0x06
+     - ``SAMPLES_LO``, ``SAMPLES_HI``
+     - RO
+     - 0
+     - processed-sample counter, 32 bits; reading ``SAMPLES_LO`` holds the
+       upper half for the next read of ``SAMPLES_HI``
+   * - 0x07, 0x08
+     - ``SOLVE_CYCLES0``, ``SOLVE_CYCLES1``
+     - RO
+     - 0
+     - core cycles from the pop of the word that carried the channel's last
+       strobe to the end of the solve that it started, saturating at 0xFFFF
+   * - 0x09
+     - ``BIST_STATUS``
+     - RO
+     - 0
+     - [0] ``DONE``, [1] ``FAIL``, [4:2] ``MACRO``, index of the first failing
+       macro (0 ``u_bb0``, 1 ``u_bb1``, 2 ``u_fs0``, 3 ``u_fs1``, 4 ``u_ac``,
+       5 ``u_ps``, 6 ``u_oq``); kept through the core datapath reset, cleared
+       by the core hard reset and at the start of each BIST run
+   * - 0x0A
+     - ``PS_ADDR``
+     - RW
+     - 0
+     - [7:0] preamble store address; channel c's symbol k is at c * 128 + k
+   * - 0x0B
+     - ``PS_DATA``
+     - RW
+     - 
+     - a write stores [15:8] I and [7:0] Q at ``PS_ADDR``; a read returns the
+       word at ``PS_ADDR``; either advances ``PS_ADDR`` by one
+   * - 0x7E
+     - ``RING_CTRL``
+     - RW
+     - 0
+     - [0] ``CORE_RST``, [1] ``SMP_RST``; soft resets, cleared only by
+       ``rst_n``
+   * - 0x7F
+     - ``RING_STATUS``
+     - RW1C
+     - 0
+     - [0] ``DROPPED`` (sticky), [1] ``CORE_IN_RESET`` (live, read only)
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Users
+     - Outcome when requests meet
+   * - ``u_ac`` port
+     - gap accumulator fold, solver copy
+     - the fold has the port first and the solver waits; the solver copies a
+       channel's lags only after that channel's fold has finished, and a fold
+       of the same channel cannot start before the next burst has ended
+   * - ``u_fsN`` port A
+     - equalizer tap reads, tap loader, solver
+     - the equalizer first, then the tap loader, then the solver
+   * - ``u_fsN`` port B
+     - equalizer tap writes, solver
+     - the equalizer first; the regions are disjoint, so a read and a write
+       never meet on one address in one cycle
+   * - ``u_bbN``
+     - canceller writes (B), equalizer reads (A)
+     - the equalizer reads only addresses written in an earlier cycle
+   * - ``u_ps`` port
+     - equalizer preamble reads, ring ``PS_DATA`` accesses
+     - the equalizer first; a ring access waits, so a read of the address
+       that a waiting write targets returns the old word
+   * - ``u_oq``
+     - queue writes (A), MAC-side reads (B)
+     - the reader reads only entries written in an earlier cycle
+   * - solver
+     - both channels' solve requests
+     - one request queued per channel; channel 0 first when both wait; a
+       request for a channel whose solve is running is queued again
+   * - MAC bus
+     - symbols of both channels
+     - in the order that the equalizer writes them into the queue
