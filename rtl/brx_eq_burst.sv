@@ -1,0 +1,395 @@
+module brx_eq_burst (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [4:0]  rel,
+
+  input  logic        burst_start,
+  input  logic        burst_end,
+  input  logic        burst_abort,
+  input  logic [8:0]  wr_ptr,
+  input  logic [15:0] cfg,
+
+  input  logic        lock_free,
+  input  logic        setup_done,
+  output logic        lock_claim,
+  output logic        lock_release,
+  output logic        setup_start,
+
+  input  logic        abort_taken,
+  output logic        abort_pending,
+  output logic        kill,
+
+  output logic        bb_rd_en,
+  output logic [8:0]  bb_rd_addr,
+
+  output logic        info_run,
+  output logic        info_est,
+  output logic        info_first,
+  output logic        info_train,
+  output logic        info_gear,
+  output logic        info_payload,
+  output logic        info_sob,
+  output logic        info_eob,
+  output logic [1:0]  info_mod,
+  output logic [2:0]  info_mu_ffe,
+  output logic [2:0]  info_mu_np,
+  output logic [6:0]  info_index,
+  output logic [7:0]  info_pre_len,
+
+  output logic        buffer_overrun
+);
+
+  localparam logic [1:0] WAIT  = 2'd0;
+  localparam logic [1:0] EST   = 2'd1;
+  localparam logic [1:0] SOLVE = 2'd2;
+  localparam logic [1:0] RUN   = 2'd3;
+
+  // burst queue, entry 0 is the burst being equalized
+  logic        valid0;
+  logic        valid1;
+  logic        ended0;
+  logic        ended1;
+  logic        dead0;
+  logic [8:0]  start0;
+  logic [8:0]  start1;
+  logic [8:0]  end0;
+  logic [8:0]  end1;
+  logic [15:0] cfg0;
+  logic [15:0] cfg1;
+
+  logic [1:0]  state;
+  logic [7:0]  symbol;
+  logic [8:0]  base;
+  logic [7:0]  est_next;
+  logic        info_popped;
+  logic [8:0]  info_base;
+  logic [7:0]  info_symbol;
+  logic [8:0]  prev_wr_ptr;
+
+  // settings of the current burst
+  logic [7:0]  pre_field;
+  logic [7:0]  pre_len;
+  logic [1:0]  mod_field;
+
+  assign pre_field = cfg0[9:2];
+  assign pre_len = (pre_field < 8'd8) ? 8'd8 : (pre_field > 8'd128) ? 8'd128 : pre_field;
+  assign mod_field = (cfg0[1:0] == 2'd3) ? 2'd2 : cfg0[1:0];
+
+  // fill levels
+  logic [8:0] written;
+  logic [8:0] ahead;
+  logic [8:0] remaining;
+  logic [8:0] need;
+
+  assign written = (ended0 ? end0 : wr_ptr) - start0;
+  assign ahead = wr_ptr - base;
+  assign remaining = end0 - base;
+  assign need = {pre_len, 1'b0} + 9'd2;
+
+  // decision at the start of the channel's period
+  logic decide;
+  logic go_est;
+  logic go_run;
+  logic run_last;
+  logic pop;
+  logic to_solve;
+
+  assign decide = (rel == 5'd0);
+
+  always_comb begin
+    go_est = 1'b0;
+    go_run = 1'b0;
+    run_last = 1'b0;
+    pop = 1'b0;
+    to_solve = 1'b0;
+    lock_claim = 1'b0;
+    lock_release = 1'b0;
+    setup_start = 1'b0;
+    if (decide && valid0) begin
+      if (dead0) begin
+        pop = 1'b1;
+        lock_release = (state != WAIT);
+      end else begin
+        case (state)
+          WAIT: begin
+            if (ended0 && written <= {pre_len, 1'b0}) begin
+              pop = 1'b1;
+            end else if ((ended0 || written >= need) && lock_free) begin
+              lock_claim = 1'b1;
+              go_est = 1'b1;
+            end
+          end
+          EST: begin
+            if (est_next >= pre_len) begin
+              to_solve = 1'b1;
+              setup_start = 1'b1;
+            end else begin
+              go_est = 1'b1;
+            end
+          end
+          SOLVE: begin
+            if (setup_done) begin
+              go_run = 1'b1;
+            end
+          end
+          default: begin
+            lock_release = (symbol == 8'd1);
+            if (ended0) begin
+              if (remaining == 9'd0) begin
+                pop = 1'b1;
+              end else begin
+                go_run = 1'b1;
+                run_last = (remaining == 9'd2);
+                pop = (remaining == 9'd2);
+              end
+            end else if (ahead >= 9'd4) begin
+              go_run = 1'b1;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // queue and state updates
+  logic        n_valid0;
+  logic        n_valid1;
+  logic        n_ended0;
+  logic        n_ended1;
+  logic        n_dead0;
+  logic [8:0]  n_start0;
+  logic [8:0]  n_start1;
+  logic [8:0]  n_end0;
+  logic [8:0]  n_end1;
+  logic [15:0] n_cfg0;
+  logic [15:0] n_cfg1;
+  logic        abort_current;
+  logic        overflow;
+  logic [8:0]  end_even;
+
+  always_comb begin
+    n_valid0 = valid0;
+    n_valid1 = valid1;
+    n_ended0 = ended0;
+    n_ended1 = ended1;
+    n_dead0 = dead0;
+    n_start0 = start0;
+    n_start1 = start1;
+    n_end0 = end0;
+    n_end1 = end1;
+    n_cfg0 = cfg0;
+    n_cfg1 = cfg1;
+    abort_current = 1'b0;
+    overflow = 1'b0;
+    end_even = 9'd0;
+
+    if (pop) begin
+      n_valid0 = valid1;
+      n_ended0 = ended1;
+      n_dead0 = 1'b0;
+      n_start0 = start1;
+      n_end0 = end1;
+      n_cfg0 = cfg1;
+      n_valid1 = 1'b0;
+    end
+
+    // close the newest open burst
+    if (burst_end) begin
+      if (n_valid1 && !n_ended1) begin
+        end_even = wr_ptr - {8'd0, wr_ptr[0] ^ n_start1[0]};
+        n_ended1 = 1'b1;
+        n_end1 = end_even;
+        if (burst_abort) begin
+          n_valid1 = 1'b0;
+        end
+      end else if (n_valid0 && !n_ended0) begin
+        end_even = wr_ptr - {8'd0, wr_ptr[0] ^ n_start0[0]};
+        n_ended0 = 1'b1;
+        n_end0 = end_even;
+        if (burst_abort) begin
+          n_dead0 = 1'b1;
+          abort_current = 1'b1;
+        end
+      end
+    end
+
+    if (burst_start) begin
+      if (!n_valid0) begin
+        n_valid0 = 1'b1;
+        n_ended0 = 1'b0;
+        n_dead0 = 1'b0;
+        n_start0 = wr_ptr;
+        n_cfg0 = cfg;
+      end else if (!n_valid1) begin
+        n_valid1 = 1'b1;
+        n_ended1 = 1'b0;
+        n_start1 = wr_ptr;
+        n_cfg1 = cfg;
+      end else begin
+        overflow = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid0 <= 1'b0;
+      valid1 <= 1'b0;
+      ended0 <= 1'b0;
+      ended1 <= 1'b0;
+      dead0 <= 1'b0;
+      start0 <= 9'd0;
+      start1 <= 9'd0;
+      end0 <= 9'd0;
+      end1 <= 9'd0;
+      cfg0 <= 16'd0;
+      cfg1 <= 16'd0;
+    end else begin
+      valid0 <= n_valid0;
+      valid1 <= n_valid1;
+      ended0 <= n_ended0;
+      ended1 <= n_ended1;
+      dead0 <= n_dead0;
+      start0 <= n_start0;
+      start1 <= n_start1;
+      end0 <= n_end0;
+      end1 <= n_end1;
+      cfg0 <= n_cfg0;
+      cfg1 <= n_cfg1;
+    end
+  end
+
+  // progress through the current burst
+  logic new_current;
+
+  assign new_current = pop || (!valid0 && n_valid0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= WAIT;
+      symbol <= 8'd0;
+      base <= 9'd0;
+      est_next <= 8'd0;
+    end else if (new_current) begin
+      state <= WAIT;
+      symbol <= 8'd0;
+      base <= n_start0;
+      est_next <= 8'd0;
+    end else if (go_est) begin
+      state <= EST;
+      est_next <= est_next + 8'd8;
+    end else if (to_solve) begin
+      state <= SOLVE;
+    end else if (go_run) begin
+      state <= RUN;
+      symbol <= (symbol == 8'hFF) ? symbol : symbol + 8'd1;
+      base <= base + 9'd2;
+    end
+  end
+
+  // period information
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      info_run <= 1'b0;
+      info_est <= 1'b0;
+      info_first <= 1'b0;
+      info_train <= 1'b0;
+      info_gear <= 1'b0;
+      info_payload <= 1'b0;
+      info_sob <= 1'b0;
+      info_eob <= 1'b0;
+      info_mod <= 2'd0;
+      info_mu_ffe <= 3'd0;
+      info_mu_np <= 3'd0;
+      info_index <= 7'd0;
+      info_pre_len <= 8'd0;
+      info_popped <= 1'b0;
+      info_base <= 9'd0;
+      info_symbol <= 8'd0;
+    end else if (decide) begin
+      info_run <= go_run;
+      info_est <= go_est;
+      info_first <= (symbol == 8'd0);
+      info_train <= (symbol < pre_len);
+      info_gear <= (symbol <= pre_len);
+      info_payload <= (symbol >= pre_len);
+      info_sob <= (symbol == pre_len);
+      info_eob <= run_last;
+      info_mod <= mod_field;
+      info_mu_ffe <= cfg0[12:10];
+      info_mu_np <= cfg0[15:13];
+      info_index <= go_est ? est_next[6:0] : symbol[6:0];
+      info_pre_len <= pre_len;
+      info_popped <= pop;
+      info_base <= go_est ? start0 + {est_next, 1'b0} : base;
+      info_symbol <= symbol;
+    end
+  end
+
+  // abort bookkeeping
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_pending <= 1'b0;
+      kill <= 1'b0;
+    end else begin
+      if (abort_current) begin
+        abort_pending <= 1'b1;
+      end else if (abort_taken) begin
+        abort_pending <= 1'b0;
+      end
+      if (decide) begin
+        kill <= abort_current && !pop;
+      end else if (abort_current && !info_popped) begin
+        kill <= 1'b1;
+      end
+    end
+  end
+
+  // burst buffer reads, one cycle ahead of the port
+  logic [3:0]  run_offset;
+  logic        run_slot;
+  logic        est_slot;
+  logic        run_valid;
+  logic [9:0]  run_sample;
+  logic [7:0]  est_item;
+
+  assign run_slot = info_run && (rel >= 5'd1) && (rel <= 5'd10);
+  assign est_slot = info_est && (rel >= 5'd3) && (rel <= 5'd10);
+  assign run_offset = 4'(rel - 5'd1);
+  assign run_sample = {1'b0, info_symbol, 1'b0} + {6'd0, run_offset};
+  assign run_valid = (run_sample >= 10'd6) && !(info_eob && run_offset >= 4'd8);
+  assign est_item = {1'b0, info_index} + {5'd0, rel[2:0] - 3'd3};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bb_rd_en <= 1'b0;
+      bb_rd_addr <= 9'd0;
+    end else begin
+      bb_rd_en <= (run_slot && run_valid) || (est_slot && est_item < info_pre_len);
+      if (run_slot) begin
+        bb_rd_addr <= info_base + {5'd0, run_offset} - 9'd6;
+      end else if (est_slot) begin
+        bb_rd_addr <= info_base + {5'd0, rel[2:0] - 3'd3, 1'b0};
+      end
+    end
+  end
+
+  // a write that reaches the oldest sample still needed
+  logic [8:0] protect;
+  logic       wrote;
+
+  assign protect = base - 9'd8;
+  assign wrote = (wr_ptr != prev_wr_ptr);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_wr_ptr <= 9'd0;
+      buffer_overrun <= 1'b0;
+    end else begin
+      prev_wr_ptr <= wr_ptr;
+      buffer_overrun <= overflow || (valid0 && wrote && prev_wr_ptr == protect);
+    end
+  end
+
+endmodule
