@@ -55,9 +55,9 @@ must show the fix.
        into a reflection coefficient above one.
      - serious
      - The solver copies its channel's lags into the filter set's scratch
-       area at its start. The window closes at the strobe, so no fold of the
-       same channel can happen before the next burst has ended. Solved taps
-       load into the canceller only while the channel has no open burst.
+       area at its start. The next fold of the same channel needs a new
+       window of 1,024 samples, far longer than a solve. Solved taps load
+       into the canceller only while the channel has no open burst.
      - Testbench run ``solver``: two channels strobing together, and a
        channel strobing again during its own solve.
    * - R5

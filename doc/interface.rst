@@ -307,11 +307,15 @@ Shared resources
    * - ``u_ac`` port
      - gap accumulator fold, solver copy
      - the fold has the port first and the solver waits; the solver copies a
-       channel's lags only after that channel's fold has finished, and a fold
-       of the same channel cannot start before the next burst has ended
+       channel's lags only after that channel's fold has finished, and the
+       next fold of the same channel needs a new window of 1,024 samples,
+       which takes far longer than a solve
    * - ``u_fsN`` port A
      - equalizer tap reads, tap loader, solver
-     - the equalizer first, then the tap loader, then the solver
+     - the equalizer first, then the tap loader, then the solver; a loader
+       read is not granted in a cycle in which port B writes the same
+       address, so a solve that rewrites the pending taps never meets a load
+       on one address
    * - ``u_fsN`` port B
      - equalizer tap writes, solver
      - the equalizer first; the regions are disjoint, so a read and a write
