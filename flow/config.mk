@@ -1,0 +1,47 @@
+export DESIGN_NAME = brx_chip
+export DESIGN_NICKNAME = brx_chip
+export PLATFORM = ihp-sg13g2
+
+BRX_FLOW := $(dir $(lastword $(MAKEFILE_LIST)))
+BRX_FLOW := $(abspath $(BRX_FLOW))
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+  RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+
+# synthesized netlist and constraints
+export SYNTH_NETLIST_FILES = $(BRX_NETLIST)
+export VERILOG_FILES = $(BRX_NETLIST)
+export SDC_FILE = $(BRX_SDC)
+
+# macro views, with both corners for the repairs
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# floorplan: die and core from the generator, pads, macros, rows and grid from the hooks
+export BRX_FLOORPLAN_TCL = $(BRX_FLOORPLAN_DIR)/floorplan.tcl
+export BRX_MEMBERS = $(BRX_FLOORPLAN_DIR)/members.txt
+include $(BRX_FLOORPLAN_DIR)/floorplan.mk
+export FOOTPRINT_TCL = $(BRX_FLOW)/pads.tcl
+export MACRO_PLACEMENT_TCL = $(BRX_FLOW)/macros.tcl
+export TAPCELL_TCL = $(BRX_FLOW)/rows.tcl
+export PDN_TCL = $(BRX_FLOW)/pdn.tcl
+export DONT_BUFFER_PORTS = 1
+
+# scan: flops swapped before the grid, chains stitched after the first global placement
+export POST_FLOORPLAN_TCL = $(BRX_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BRX_FLOW)/scan_stitch.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+# the unit regions close their rows to cells of no region, so the placer may not add buffers
+export GPL_KEEP_OVERFLOW = 0
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_DETAIL_PLACE_TCL = $(BRX_FLOW)/reports.tcl
+export DONT_USE_CELLS += sg13g2_IOPad*
+export POST_GLOBAL_PLACE_TCL = $(BRX_FLOW)/release_regions.tcl

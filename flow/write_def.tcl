@@ -1,0 +1,2 @@
+read_db $::env(BRX_ODB)
+write_def $::env(BRX_DEF)
