@@ -54,101 +54,101 @@ module brx_chip #(
   wire [1:0]  core_scan_in;
   wire [1:0]  core_scan_out;
 
-  // pad supply pins stay open here and are joined to the supply nets by the floorplan's global connections.
+  // pad supply pins are left out here and joined to the supply nets by the floorplan's global connections.
   // the kit's pad models declare the pad pin inout, which a linter takes for a driver of the input ports.
-  /* verilator lint_off PINCONNECTEMPTY */
+  /* verilator lint_off PINMISSING */
   /* verilator lint_off ASSIGNIN */
 
   // supply pads
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd1 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd2 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd3 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd4 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd5 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss u_pad_vss0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss u_pad_vss1 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss u_pad_vss2 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss u_pad_vss3 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss u_pad_vss4 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss u_pad_vss5 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd1 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss1 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd0 ();
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd1 ();
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd2 ();
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd3 ();
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd4 ();
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd5 ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss0 ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss1 ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss2 ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss3 ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss4 ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss5 ();
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd0 ();
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd1 ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss0 ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss1 ();
 
   // sample bus
-  (* keep *) sg13g2_IOPadIn u_pad_clk_smp (.pad(clk_smp), .p2c(core_clk_smp), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_data_0 (.pad(smp_data[0]), .p2c(core_smp_data[0]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_data_1 (.pad(smp_data[1]), .p2c(core_smp_data[1]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_data_2 (.pad(smp_data[2]), .p2c(core_smp_data[2]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_data_3 (.pad(smp_data[3]), .p2c(core_smp_data[3]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_data_4 (.pad(smp_data[4]), .p2c(core_smp_data[4]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_data_5 (.pad(smp_data[5]), .p2c(core_smp_data[5]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_data_6 (.pad(smp_data[6]), .p2c(core_smp_data[6]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_data_7 (.pad(smp_data[7]), .p2c(core_smp_data[7]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_data_8 (.pad(smp_data[8]), .p2c(core_smp_data[8]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_data_9 (.pad(smp_data[9]), .p2c(core_smp_data[9]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_data_10 (.pad(smp_data[10]), .p2c(core_smp_data[10]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_data_11 (.pad(smp_data[11]), .p2c(core_smp_data[11]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_data_12 (.pad(smp_data[12]), .p2c(core_smp_data[12]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_data_13 (.pad(smp_data[13]), .p2c(core_smp_data[13]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_data_14 (.pad(smp_data[14]), .p2c(core_smp_data[14]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_data_15 (.pad(smp_data[15]), .p2c(core_smp_data[15]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_data_16 (.pad(smp_data[16]), .p2c(core_smp_data[16]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_data_17 (.pad(smp_data[17]), .p2c(core_smp_data[17]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_data_18 (.pad(smp_data[18]), .p2c(core_smp_data[18]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_data_19 (.pad(smp_data[19]), .p2c(core_smp_data[19]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_chan (.pad(smp_chan), .p2c(core_smp_chan), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_gate_0 (.pad(smp_gate[0]), .p2c(core_smp_gate[0]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_gate_1 (.pad(smp_gate[1]), .p2c(core_smp_gate[1]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_gap_end_0 (.pad(smp_gap_end[0]), .p2c(core_smp_gap_end[0]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_smp_gap_end_1 (.pad(smp_gap_end[1]), .p2c(core_smp_gap_end[1]), .iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIn u_pad_clk_smp (.pad(clk_smp), .p2c(core_clk_smp));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_data_0 (.pad(smp_data[0]), .p2c(core_smp_data[0]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_data_1 (.pad(smp_data[1]), .p2c(core_smp_data[1]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_data_2 (.pad(smp_data[2]), .p2c(core_smp_data[2]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_data_3 (.pad(smp_data[3]), .p2c(core_smp_data[3]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_data_4 (.pad(smp_data[4]), .p2c(core_smp_data[4]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_data_5 (.pad(smp_data[5]), .p2c(core_smp_data[5]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_data_6 (.pad(smp_data[6]), .p2c(core_smp_data[6]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_data_7 (.pad(smp_data[7]), .p2c(core_smp_data[7]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_data_8 (.pad(smp_data[8]), .p2c(core_smp_data[8]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_data_9 (.pad(smp_data[9]), .p2c(core_smp_data[9]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_data_10 (.pad(smp_data[10]), .p2c(core_smp_data[10]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_data_11 (.pad(smp_data[11]), .p2c(core_smp_data[11]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_data_12 (.pad(smp_data[12]), .p2c(core_smp_data[12]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_data_13 (.pad(smp_data[13]), .p2c(core_smp_data[13]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_data_14 (.pad(smp_data[14]), .p2c(core_smp_data[14]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_data_15 (.pad(smp_data[15]), .p2c(core_smp_data[15]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_data_16 (.pad(smp_data[16]), .p2c(core_smp_data[16]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_data_17 (.pad(smp_data[17]), .p2c(core_smp_data[17]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_data_18 (.pad(smp_data[18]), .p2c(core_smp_data[18]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_data_19 (.pad(smp_data[19]), .p2c(core_smp_data[19]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_chan (.pad(smp_chan), .p2c(core_smp_chan));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_gate_0 (.pad(smp_gate[0]), .p2c(core_smp_gate[0]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_gate_1 (.pad(smp_gate[1]), .p2c(core_smp_gate[1]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_gap_end_0 (.pad(smp_gap_end[0]), .p2c(core_smp_gap_end[0]));
+  (* keep *) sg13g2_IOPadIn u_pad_smp_gap_end_1 (.pad(smp_gap_end[1]), .p2c(core_smp_gap_end[1]));
 
   // mac bus
-  (* keep *) sg13g2_IOPadOut30mA u_pad_clk_mac (.pad(clk_mac), .c2p(core_clk_mac), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_0 (.pad(mac_data[0]), .c2p(core_mac_data[0]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_1 (.pad(mac_data[1]), .c2p(core_mac_data[1]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_2 (.pad(mac_data[2]), .c2p(core_mac_data[2]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_3 (.pad(mac_data[3]), .c2p(core_mac_data[3]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_4 (.pad(mac_data[4]), .c2p(core_mac_data[4]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_5 (.pad(mac_data[5]), .c2p(core_mac_data[5]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_6 (.pad(mac_data[6]), .c2p(core_mac_data[6]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_7 (.pad(mac_data[7]), .c2p(core_mac_data[7]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_8 (.pad(mac_data[8]), .c2p(core_mac_data[8]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_9 (.pad(mac_data[9]), .c2p(core_mac_data[9]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_10 (.pad(mac_data[10]), .c2p(core_mac_data[10]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_11 (.pad(mac_data[11]), .c2p(core_mac_data[11]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_12 (.pad(mac_data[12]), .c2p(core_mac_data[12]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_13 (.pad(mac_data[13]), .c2p(core_mac_data[13]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_14 (.pad(mac_data[14]), .c2p(core_mac_data[14]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_15 (.pad(mac_data[15]), .c2p(core_mac_data[15]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_inv_0 (.pad(mac_inv[0]), .c2p(core_mac_inv[0]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_inv_1 (.pad(mac_inv[1]), .c2p(core_mac_inv[1]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_valid (.pad(mac_valid), .c2p(core_mac_valid), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_chan (.pad(mac_chan), .c2p(core_mac_chan), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_sob (.pad(mac_sob), .c2p(core_mac_sob), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_eob (.pad(mac_eob), .c2p(core_mac_eob), .iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadOut30mA u_pad_clk_mac (.pad(clk_mac), .c2p(core_clk_mac));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_0 (.pad(mac_data[0]), .c2p(core_mac_data[0]));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_1 (.pad(mac_data[1]), .c2p(core_mac_data[1]));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_2 (.pad(mac_data[2]), .c2p(core_mac_data[2]));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_3 (.pad(mac_data[3]), .c2p(core_mac_data[3]));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_4 (.pad(mac_data[4]), .c2p(core_mac_data[4]));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_5 (.pad(mac_data[5]), .c2p(core_mac_data[5]));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_6 (.pad(mac_data[6]), .c2p(core_mac_data[6]));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_7 (.pad(mac_data[7]), .c2p(core_mac_data[7]));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_8 (.pad(mac_data[8]), .c2p(core_mac_data[8]));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_9 (.pad(mac_data[9]), .c2p(core_mac_data[9]));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_10 (.pad(mac_data[10]), .c2p(core_mac_data[10]));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_11 (.pad(mac_data[11]), .c2p(core_mac_data[11]));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_12 (.pad(mac_data[12]), .c2p(core_mac_data[12]));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_13 (.pad(mac_data[13]), .c2p(core_mac_data[13]));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_14 (.pad(mac_data[14]), .c2p(core_mac_data[14]));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_data_15 (.pad(mac_data[15]), .c2p(core_mac_data[15]));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_inv_0 (.pad(mac_inv[0]), .c2p(core_mac_inv[0]));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_inv_1 (.pad(mac_inv[1]), .c2p(core_mac_inv[1]));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_valid (.pad(mac_valid), .c2p(core_mac_valid));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_chan (.pad(mac_chan), .c2p(core_mac_chan));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_sob (.pad(mac_sob), .c2p(core_mac_sob));
+  (* keep *) sg13g2_IOPadOut30mA u_pad_mac_eob (.pad(mac_eob), .c2p(core_mac_eob));
 
   // clock, reset and ring
-  (* keep *) sg13g2_IOPadIn u_pad_clk_core (.pad(clk_core), .p2c(core_clk_core), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_rst_n (.pad(rst_n), .p2c(core_rst_n), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_clk_cfg (.pad(clk_cfg), .p2c(core_clk_cfg), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_cfg_in (.pad(cfg_in), .p2c(core_cfg_in), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_cfg_frame (.pad(cfg_frame), .p2c(core_cfg_frame), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut16mA u_pad_cfg_out (.pad(cfg_out), .c2p(core_cfg_out), .iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIn u_pad_clk_core (.pad(clk_core), .p2c(core_clk_core));
+  (* keep *) sg13g2_IOPadIn u_pad_rst_n (.pad(rst_n), .p2c(core_rst_n));
+  (* keep *) sg13g2_IOPadIn u_pad_clk_cfg (.pad(clk_cfg), .p2c(core_clk_cfg));
+  (* keep *) sg13g2_IOPadIn u_pad_cfg_in (.pad(cfg_in), .p2c(core_cfg_in));
+  (* keep *) sg13g2_IOPadIn u_pad_cfg_frame (.pad(cfg_frame), .p2c(core_cfg_frame));
+  (* keep *) sg13g2_IOPadOut16mA u_pad_cfg_out (.pad(cfg_out), .c2p(core_cfg_out));
 
   // test
-  (* keep *) sg13g2_IOPadIn u_pad_test_mode (.pad(test_mode), .p2c(core_test_mode), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_scan_en (.pad(scan_en), .p2c(core_scan_en), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_bist_en (.pad(bist_en), .p2c(core_bist_en), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_scan_in_0 (.pad(scan_in[0]), .p2c(core_scan_in[0]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIn u_pad_scan_in_1 (.pad(scan_in[1]), .p2c(core_scan_in[1]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut16mA u_pad_scan_out_0 (.pad(scan_out[0]), .c2p(core_scan_out[0]), .iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadOut16mA u_pad_scan_out_1 (.pad(scan_out[1]), .c2p(core_scan_out[1]), .iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIn u_pad_test_mode (.pad(test_mode), .p2c(core_test_mode));
+  (* keep *) sg13g2_IOPadIn u_pad_scan_en (.pad(scan_en), .p2c(core_scan_en));
+  (* keep *) sg13g2_IOPadIn u_pad_bist_en (.pad(bist_en), .p2c(core_bist_en));
+  (* keep *) sg13g2_IOPadIn u_pad_scan_in_0 (.pad(scan_in[0]), .p2c(core_scan_in[0]));
+  (* keep *) sg13g2_IOPadIn u_pad_scan_in_1 (.pad(scan_in[1]), .p2c(core_scan_in[1]));
+  (* keep *) sg13g2_IOPadOut16mA u_pad_scan_out_0 (.pad(scan_out[0]), .c2p(core_scan_out[0]));
+  (* keep *) sg13g2_IOPadOut16mA u_pad_scan_out_1 (.pad(scan_out[1]), .c2p(core_scan_out[1]));
 
   /* verilator lint_on ASSIGNIN */
-  /* verilator lint_on PINCONNECTEMPTY */
+  /* verilator lint_on PINMISSING */
 
   brx_core #(
     .PRED_ORDER (PRED_ORDER)

@@ -209,6 +209,7 @@ module brx_core #(
   brx_smp_if u_smp_if (
     .clk_smp       (clk_smp),
     .rst_smp_n     (rst_smp_n),
+    .test_mode     (test_mode),
     .smp_data      (smp_data),
     .smp_chan      (smp_chan),
     .smp_gate      (smp_gate),
