@@ -1,0 +1,37 @@
+include tools/tools.mk
+include tools/synth.mk
+include tools/pnr.mk
+include tools/eqcheck.mk
+include tests/cases.mk
+
+SIGNOFF_CONFIG := signoff/brx_chip.toml
+UNITS := solver equalizer gap_acc canceller io infra
+
+.PHONY: test ci-bench ci-flow ci-early ci-equiv unit signoff handoff clean-build
+
+# the checks that every landing runs
+test: ci-bench ci-flow ci-early ci-equiv
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff_ci_bench
+
+ci-flow: synth
+	$(MAKE) --no-print-directory pnr-ci PNR_RUN=ci
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/ci/results/ihp-sg13g2/brx_chip/base/3_place.def -j 4 --out build/signoff_ci_early
+
+ci-equiv: ci-flow
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=build/flow/ci/results/ihp-sg13g2/brx_chip/base/3_place.v
+
+# unit benches against the unit models
+unit:
+	for unit in $(UNITS); do $(MAKE) -C tests/unit/$$unit || exit 1; done
+
+# every level from a clean checkout to GDS, then the whole sign-off
+signoff: synth
+	$(MAKE) --no-print-directory pnr-final PNR_RUN=final
+	signoff run $(SIGNOFF_CONFIG) -j 8
+
+clean-build:
+	rm -rf build/synth build/flow build/eq build/signoff*
