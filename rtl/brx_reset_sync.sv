@@ -6,11 +6,14 @@ module brx_reset_sync (
   output logic rst_out_n
 );
 
+  logic clear_n;
   logic first_stage;
   logic second_stage;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
+  sg13g2_mux2_1 u_clear_mux (.A0(rst_in_n), .A1(test_rst_n), .S(test_mode), .X(clear_n));
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       first_stage  <= 1'b0;
       second_stage <= 1'b0;
     end else begin
@@ -19,6 +22,6 @@ module brx_reset_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? test_rst_n : second_stage;
+  sg13g2_mux2_1 u_out_mux (.A0(second_stage), .A1(test_rst_n), .S(test_mode), .X(rst_out_n));
 
 endmodule
