@@ -1,0 +1,9 @@
+# scan ports, timed by the tester against clk_core, which shifts the chains;
+# the budgets are shares of its period so that the file also serves the
+# functional modes, where scan_en holds the chains and scan_out is ignored
+set shift_period [get_property [get_clocks clk_core] period]
+set_input_delay -clock clk_core -max [expr {0.4 * $shift_period}] [get_ports scan_in*]
+set_input_delay -clock clk_core -min 0.0 [get_ports scan_in*]
+set_output_delay -clock clk_core -max [expr {0.2 * $shift_period}] [get_ports scan_out*]
+set_output_delay -clock clk_core -min 0.0 [get_ports scan_out*]
+set_load 10.0 [get_ports scan_out*]

@@ -1,0 +1,189 @@
+include = "signoff/brx_chip.limits.toml"
+design = "design.json"
+
+[vars]
+synth = "build/synth/brx_chip.v"
+layout = "build/flow/final/results/ihp-sg13g2/brx_chip/base"
+
+[files]
+synth = "$synth"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# the flow's views of the kit, with the pad cells and bond pads that it places
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
+# the kit's corners, with the pad cells' views
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# modes: the mode's clocks and test pins, then the scan ports
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/test_off.sdc", "constraints/scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/scan.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/func.sdc", "constraints/bist.sdc", "constraints/scan.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# port budgets that the specification leaves to the project: the functional
+# budgets again for the shift clocks, the tester's scan timing, and a board
+# load on the ring and scan outputs like the MAC bus's
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [2.0, 22.0]
+
+[[timing.port]]
+name = "mac_*"
+modes = ["shift"]
+output_ns = [0.0, 22.0]
+load_ff = 10000.0
+
+[[timing.port]]
+name = "clk_mac"
+modes = ["shift"]
+output_ns = [0.0, 22.0]
+load_ff = 10000.0
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 40.0]
+output_ns = [0.0, 40.0]
+
+[[timing.port]]
+name = "cfg_out"
+load_ff = 10000.0
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 20.0]
+load_ff = 10000.0
+
+[[timing.port]]
+name = ["clk_core", "clk_smp", "clk_cfg", "rst_n", "smp_*", "cfg_in", "cfg_frame", "test_mode", "scan_en", "bist_en", "scan_in*"]
+driver = "sg13g2_buf_4"
+
+# outside pins
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so in shift mode rst_n reaches every flip-flop directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asynchronous reset pin; each domain releases it through its own brx_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_en"]
+reason = "outside pin, asynchronous to the core; enters through brx_sync"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "test pins, held by the tester for the whole of a mode"
+
+# soft resets from the ring's own stage
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_cfg_ring.u_link.ring_ctrl"]
+reason = "soft resets of the core datapath and the sample side, asserted asynchronously into the reset synchronizers of those domains"
+
+# the core datapath reset as the other domains see it
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_mbist.dp_hold", "u_core.u_resets.u_datapath.second_stage"]
+reason = "the datapath reset clears the sample side's reset synchronizer, and the ring samples it through brx_sync to drop transfers"
+
+# sample FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_smp_if.write_gray", "u_core.u_smp_if.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_smp_if.overflow_toggle"]
+reason = "overflow event as a toggle, changing at most once a sample"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_smp_if.g_entry[*].entry_word"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written"
+
+# ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_cfg_ring.u_link.request_toggle", "u_core.u_cfg_ring.u_regs.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the ring handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_cfg_ring.u_link.shift"]
+reason = "ring command, held in the shift register until the core has taken it after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_cfg_ring.u_regs.acknowledge_data"]
+reason = "read data, held by the core until the ring has seen the synchronized acknowledge"
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement, and scan_out is tied low in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0_*", "scan_lockup_1_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to another"
+
+[[timing.macro_pin]]
+name = ["u_pad_mac_*/pad", "u_pad_clk_mac/pad", "u_pad_cfg_out/pad", "u_pad_scan_out_*/pad"]
+reason = "the board load of 10 pF exceeds the output pads' Liberty capacitance limit, which lies below any board load while their delay tables reach beyond it"
+
+# the grid is fed only from the core supply pads, at each pad's core-side pin
+[power]
+sources.VDD = [["TopMetal2", 541.0, 318.5], ["TopMetal2", 1498.0, 318.5], ["TopMetal2", 1981.5, 802.0],
+               ["TopMetal2", 611.0, 1981.5], ["TopMetal2", 1357.0, 1981.5], ["TopMetal2", 318.5, 860.0]]
+sources.VSS = [["TopMetal2", 889.0, 318.5], ["TopMetal2", 1759.0, 318.5], ["TopMetal2", 1981.5, 1933.0],
+               ["TopMetal2", 943.0, 1981.5], ["TopMetal2", 1689.0, 1981.5], ["TopMetal2", 318.5, 1440.0]]
