@@ -1,5 +1,5 @@
 module brx_chip #(
-  parameter int PRED_ORDER = 10
+  parameter int PRED_ORDER = 8
 ) (
   // the linter misses the use of a bus bit that reaches an inout pad pin
   /* verilator lint_off UNUSEDSIGNAL */

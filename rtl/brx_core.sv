@@ -1,5 +1,5 @@
 module brx_core #(
-  parameter int PRED_ORDER = 10
+  parameter int PRED_ORDER = 8
 ) (
   input  logic        clk_smp,
   input  logic [19:0] smp_data,

@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 PYTHON ?= python3
-PRED_ORDER ?= 10
+PRED_ORDER ?= 8
 BENCH_BUILD := build/bench
 BENCH_RUNS := basic qam64 carrier workload throughput solver ring order bist resets long_gap protocol
 
