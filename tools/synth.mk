@@ -1,6 +1,6 @@
 # synthesis of brx_chip: make synth [PRED_ORDER=N] [SYNTH_DIR=DIR]
 
-PRED_ORDER ?= 10
+PRED_ORDER ?= 8
 SYNTH_DIR ?= build/synth
 SYNTH_RTL := $(sort $(wildcard rtl/*.sv))
 SYNTH_SDC := $(wildcard constraints/*.sdc)
