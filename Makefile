@@ -9,20 +9,31 @@ UNITS := solver equalizer gap_acc canceller io infra
 
 .PHONY: test ci-bench ci-flow ci-early ci-equiv unit signoff handoff clean-build
 
-# the checks that every landing runs
-test: ci-bench ci-flow ci-early ci-equiv
+CI_RESULTS := build/flow/ci/results/ihp-sg13g2/brx_chip/base
+
+# the checks that every landing runs, in order
+test:
+	$(MAKE) --no-print-directory ci-bench
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory ci-early
+	$(MAKE) --no-print-directory ci-equiv
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff_ci_bench
 
+# the flow through global placement and its checks, on a fresh synthesis
 ci-flow: synth
+	rm -rf build/flow/ci
 	$(MAKE) --no-print-directory pnr-ci PNR_RUN=ci
 
-ci-early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/ci/results/ihp-sg13g2/brx_chip/base/3_place.def -j 4 --out build/signoff_ci_early
+# both read what ci-flow placed
+ci-early:
+	test -f $(CI_RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_RESULTS)/3_place.def -j 4 --out build/signoff_ci_early
 
-ci-equiv: ci-flow
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=build/flow/ci/results/ihp-sg13g2/brx_chip/base/3_place.v
+ci-equiv:
+	test -f $(CI_RESULTS)/3_place.v
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(CI_RESULTS)/3_place.v
 
 # unit benches against the unit models
 unit:

@@ -38,6 +38,26 @@ foreach line [split $setup_log "\n"] {
     continue
   }
   if { $listing && [regexp {^\s+(\S+)} $line -> endpoint] } {
+    # check_setup also lists the generated clock's own port and endpoints
+    # bounded only by set_max_delay, which do have a required time
+    set port [get_ports -quiet $endpoint]
+    if { $port ne "" && [lsearch -exact [lmap clock [get_clocks -quiet *] {get_property $clock name}] $endpoint] >= 0 } {
+      puts "clock port $endpoint"
+      continue
+    }
+    set bounded 0
+    set pins [get_pins -quiet $endpoint]
+    if { $pins ne "" } {
+      foreach path [find_timing_paths -to $pins -group_path_count 1] {
+        if { [get_property $path slack] ne "INF" } {
+          set bounded 1
+        }
+      }
+    }
+    if { $bounded } {
+      puts "bounded by a maximum delay: $endpoint"
+      continue
+    }
     fail "unconstrained endpoint $endpoint"
     incr unconstrained
   } elseif { $listing } {
