@@ -187,3 +187,9 @@ sources.VDD = [["TopMetal2", 541.0, 318.5], ["TopMetal2", 1498.0, 318.5], ["TopM
                ["TopMetal2", 611.0, 1981.5], ["TopMetal2", 1357.0, 1981.5], ["TopMetal2", 318.5, 860.0]]
 sources.VSS = [["TopMetal2", 889.0, 318.5], ["TopMetal2", 1759.0, 318.5], ["TopMetal2", 1981.5, 1933.0],
                ["TopMetal2", 943.0, 1981.5], ["TopMetal2", 1689.0, 1981.5], ["TopMetal2", 318.5, 1440.0]]
+
+# decisions against the transmitted symbols under a strong carrier at band
+# centre, from the bench's carrier run; the receiver must decode them all
+[[goal]]
+figure = "bench_transmitted_symbol_errors"
+max = 0
