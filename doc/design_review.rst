@@ -144,10 +144,17 @@ must show the fix.
        the -22 dB that 64-QAM needs. A bench that compares only with the
        model still passes.
      - serious
-     - Open. The decision feedback would have to span the canceller's
-       response (six symbols at order 12), which the equalizer's product
-       budget does not hold. The testbench compares decisions with the
-       transmitted symbols under a strong carrier and reports the error rate.
+     - Open. In the model, six symbol-spaced decision-feedback taps beside
+       the noise predictor, loaded with least-squares filters and frozen,
+       decode every ingress burst of the bench without error, so the
+       structure suffices. LMS from a centre-tap start cannot reach those
+       filters within a preamble (the carrier run's canceller leaves an
+       on-time response of 0.42 and a first postcursor of -0.58), so the
+       fix also needs a least-squares solve of the 14 complex filter taps
+       over the preamble and a preamble of more than 14 symbols. Both change
+       the equalizer's setup unit and its lag budget and wait for their own
+       review. The testbench reports the decision errors of the carrier run
+       against the transmitted symbols (175 of 200 at order 8).
      - Testbench run with a strong carrier, decisions against transmitted
        symbols.
    * - S2
