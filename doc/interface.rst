@@ -213,6 +213,40 @@ acknowledge handshake. While the ring side sees the core datapath in reset
 it drops such a transfer, leaves the shift register as it was, and sets
 ``RING_STATUS.DROPPED``.
 
+Reset lengths
+-------------
+
+Every reset asserts asynchronously. The lengths below let every
+synchronizer that must see a reset as a level see it on two edges of its
+slowest clock, and they cover the FIFO and ring handshakes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect on the other domains
+   * - ``rst_n``
+     - 200 ns (two ``clk_cfg`` periods)
+     - resets all three domains and the MAC side; an open burst is cut
+       without an abort beat, and the MAC lines and ``clk_mac`` go low at once
+   * - ``RING_CTRL.CORE_RST``
+     - one frame and the 12-cycle gap (4.4 us), the shortest the ring can make
+     - the sample side and the FIFO are held in reset with it; the ring drops
+       core transfers and the MAC side sends abort beats for open bursts
+   * - ``RING_CTRL.SMP_RST``
+     - 4.4 us, as above
+     - the FIFO read side is held in reset with it; open bursts end with an
+       abort beat; core registers and the MAC side keep running
+   * - BIST request (``bist_en``)
+     - until ``BIST_STATUS.DONE`` is set (21,163 core cycles)
+     - the datapath is held in reset and open bursts end with an abort beat;
+       configuration registers are kept
+
+After any datapath reset the ring drops core transfers until it has seen the
+datapath out of reset on ``clk_cfg``. A frame that ends on the fourth
+``clk_cfg`` edge after the release, or later, reaches the core.
+
 Registers
 ---------
 

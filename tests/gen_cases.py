@@ -35,7 +35,7 @@ OP_WRITE_THEN_RESET = 0x0B
 OP_END = 0x0C
 OP_SMP_RATE = 0x0D
 
-RESET_LOW_NS = 300
+RESET_LOW_NS = 200
 RING_DELAY_PS = 20000
 
 # a complete BIST run takes 21,163 core cycles, 3,527 words
