@@ -73,6 +73,10 @@ These checks run in every run.
        the end.
    * - Unknowns
      - No ``mac_*`` line is unknown after reset.
+   * - Asynchronous reset
+     - At the end of the run ``clk_core`` is stopped low and ``rst_n`` is
+       asserted. One core period later every ``mac_*`` line and ``clk_mac``
+       must be low, since the core hard reset acts without a clock edge.
    * - Watchdog
      - A run that is still going at 1.5 times its planned length plus
        800 us fails.
@@ -153,7 +157,9 @@ Each run is selected by ``+test=<run>``. The sign-off runs add
    * - ``bist``
      - ``bist_en`` raised while channel 1 is in a burst, ``BIST_STATUS``
        read after it falls, the core reset and preamble reload, then fresh
-       solves and bursts
+       solves and bursts; at the end a second BIST run is cut short after
+       5,120 core cycles, the length of March C- on ``u_bb0`` alone, and
+       ``BIST_STATUS`` must then read ``DONE`` and ``FAIL`` clear
      - 107,000
      - R5
    * - ``resets``
@@ -288,3 +294,217 @@ Regenerating the cases
 The cases of another order go to ``tests/cases/order<P>/``. The target
 ``bench-sim`` of the same file runs every run in the simulator that the
 project's tool settings name.
+
+Four-state simulation
+---------------------
+
+The testbench ``brx_xprop_tb`` (``tb/brx_xprop_tb.sv``) starts ``brx_chip``
+from unknown state, with no random or zero initialization, once on the RTL
+and once on the synthesized netlist with the kit's cell, pad and memory
+models and the cell timing off. ``rst_n`` is held low for 300 ns, the length
+given under Reset lengths, while ``clk_core`` (8.138 ns), ``clk_smp`` (six
+core periods) and ``clk_cfg`` (100 ns) run from unrelated start offsets.
+After the release the sample bus carries gap samples of both channels with
+no gate and no strobe, and the ring reads ``ID``, so that ``cfg_out``
+carries an answer from the core domain. The run lasts 20 us after the
+release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Known outputs
+     - On every edge of ``clk_core`` from the release of ``rst_n`` to the
+       end, ``mac_valid``, ``mac_sob``, ``mac_eob``, ``mac_chan``,
+       ``clk_mac``, ``mac_inv``, all 16 bits of ``mac_data``, ``cfg_out`` and
+       ``scan_out`` are 0 or 1.
+   * - Ring answer
+     - The ``ID`` read returns its command bits and the chip identity.
+
+A run passes when the simulation exits with 0 and its last verdict line is
+``XPROP PASS``. A run that cannot be built, ends early or reports an unknown
+output fails.
+
+Scan shift simulation
+---------------------
+
+The chains are stitched after the first global placement, and the flow
+writes the stitched netlist beside the placement DEF (``3_place.v``).
+``scripts/scan_shift.py trace`` follows each chain in that netlist from its
+``scan_in`` pad through scan data pins, buffers and lockup latches to its
+``scan_out`` pad. The flop count, the lockup latches and the first and last
+flop of each chain must equal the stitch report (``scan_chains.rpt``), and
+every scan flop of the netlist must be on a chain. A fork, a dead end, a
+loop, a chain that ends elsewhere or a report line that cannot be read
+fails.
+
+The testbench ``brx_scan_tb`` (``tb/brx_scan_tb.sv``) holds ``test_mode``,
+``scan_en`` and ``rst_n`` high and drives ``clk_core``, ``clk_smp`` and
+``clk_cfg`` from one 50 ns waveform. ``scan_in`` changes at the falling edge
+and ``scan_out`` is read 5 ns before the rising edge. Both chains are first
+flushed with zeros for 64 shifts more than the longest chain, then each
+receives a one followed by a 95-bit pattern. The shift at which the one
+reaches ``scan_out`` is the chain's length in flops, since a lockup latch
+delays the data by half a cycle and adds no shift. The pattern must follow
+bit for bit, and a chain that reads anything but zero before it, or never
+delivers it, fails. ``scripts/scan_shift.py check`` then requires each
+measured length to equal the traced one and ``SCAN PASS`` as the bench's
+last verdict. The bench model of ``bondpad_70x70`` is an empty module,
+since the bond pad is a layout view only.
+
+Check targets
+-------------
+
+``tests/checks.mk`` holds these targets. Their outputs go to ``build/ver2/``
+(``CHECKS_BUILD``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``xprop-rtl``
+     - the four-state simulation on the RTL
+   * - ``xprop-netlist``
+     - the four-state simulation on ``build/synth/brx_chip.v``
+       (``XPROP_NETLIST``)
+   * - ``xprop``
+     - both four-state simulations
+   * - ``scan-shift``
+     - the chain trace and the scan shift simulation on the placed netlist of
+       the flow run ``SCAN_RUN`` (default ``ci``)
+   * - ``checks``
+     - all of the above
+
+Check results
+-------------
+
+The checks were run at ``PRED_ORDER`` 8 on the synthesized netlist and on
+the placed netlist of the CI flow run. Each was also run once on a broken
+copy of its input, to show that it fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Result
+   * - Four-state, RTL
+     - the RTL
+     - pass, every output known from the release on
+   * - Four-state, RTL
+     - a copy whose output queue leaves ``mac_data`` out of its reset
+     - fails, ``mac_data`` unknown on every edge after the release
+   * - Four-state, netlist
+     - the synthesized netlist
+     - pass
+   * - Four-state, netlist
+     - a copy with the reset pin of the ``mac_data[3]`` flop tied high
+     - fails, ``mac_data`` unknown
+   * - Four-state, netlist
+     - a copy cut short in the middle of ``brx_chip``
+     - fails, the simulation cannot be built
+   * - Four-state, netlist
+     - a netlist path that does not exist
+     - fails, the target stops before the simulation
+   * - Chain trace
+     - the CI placement
+     - pass, chain 0 has 4,108 flops and two lockup latches
+       (``clk_cfg`` to ``clk_smp`` and ``clk_smp`` to ``clk_core``), chain 1
+       has 4,108 flops in ``clk_core`` alone, as in the stitch report; all
+       8,216 scan flops are on a chain
+   * - Scan shift
+     - the CI placement
+     - pass, both chains shift 4,108 flops and return the pattern intact
+   * - Chain trace
+     - a copy with the scan data pin of chain 1's 2,001st flop tied low
+     - fails, chain 1 ends after 2,000 flops
+   * - Scan shift
+     - the same copy, against the intact lengths
+     - fails, the pattern never arrives on chain 1
+   * - Scan shift
+     - a copy with the test enable of one gap accumulator clock gate tied
+       low
+     - fails, chain 0 reads unknown after the flush, because the flops
+       behind that gate no longer shift; the trace passes, since the
+       structure is intact
+   * - Length comparison
+     - an expected length of chain 1 one flop longer
+     - fails
+   * - Chain trace
+     - a stitch report with an unreadable line
+     - fails
+
+Surviving mutants
+-----------------
+
+The table lists every mutant that survived a mutation run at
+``PRED_ORDER`` 10 or 8 before the checks of this section were added. The
+testbench drives every pin and sees nothing inside the chip, so each
+survivor was either given a check at the pins or is listed with the reason
+why the pins cannot show it. The draw depends on the order, so a mutant that
+the current draw lacks was checked on a copy of the RTL with that change.
+The last run, at order 8, caught 27 of 30 mutants over all modules and 18
+of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+     - Reason or test
+   * - ``brx_reset_sync``, the second stage of the core hard reset's
+       synchronizer never reset
+     - caught
+     - With the clock running the stage clears one core cycle after
+       ``rst_n`` falls, which no earlier check could see. The asynchronous
+       reset check at the end of every run stops ``clk_core`` first, and the
+       MAC lines then stay at their last beat. The draw at order 8 lacks this
+       mutant, and the ``basic`` run fails on a copy of the RTL with that
+       reset removed.
+   * - ``brx_mbist``, ``next_descending`` inverted
+     - caught
+     - The March elements after the first then start at the wrong end of
+       the address range and end after one word. The fault-free memory
+       models still pass, so the run reports ``DONE`` without ``FAIL``, but
+       after about 2,200 core cycles instead of about 21,100. The ``bist``
+       run's BIST that is cut short after 5,120 cycles then reads ``DONE``.
+   * - ``brx_sram_2p_512x32`` (``u_bb0``), ``bist_a_enable`` stuck at 1 at
+       ``A_BIST_MEN``
+     - not observable at the pins
+     - The BIST controller drives both ports of a two-port macro with one
+       address, one data bit and one write and read enable. Port A is then
+       enabled while port B works, with the same operation on the same
+       word. A second write of the same value leaves the array as it was,
+       the extra port A reads are not compared because the check takes port
+       B's data in those cycles, and outside BIST the macro ignores its BIST
+       pins. The fault breaks the macros' rule that a write never meets
+       another access on one address, and the wrapper's collision assertion
+       fails on it in the ``bist`` run (checked in the simulator with the
+       enable tied high). Mutants are simulated without assertions.
+   * - ``brx_sram_2p_256x32`` (``u_fs0``), ``bist_a_enable`` stuck at 1
+     - not observable at the pins
+     - As for ``u_bb0``. The wrapper's assertion fails on it in the ``bist``
+       run.
+   * - ``brx_clock_gate`` of a gap accumulator lag, ``test_en`` stuck at 0
+     - not observable at the pins of the RTL
+     - The test enable matters only with ``test_mode`` high, which every
+       functional mode holds low, and the RTL has no scan chains, since they
+       are stitched after placement. The scan shift simulation covers the
+       fault on the placed netlist, where it breaks chain 0 (see Check
+       results).
+   * - ``brx_gap_lane`` (``u_lane_b``), ``operand_valid`` stuck at 1 as the
+       load condition of ``product_qi``
+     - equivalent
+     - ``product_qi`` is then loaded in every cycle. Its operands change
+       only with ``issue``, and ``product_qi`` is read only with
+       ``product_valid``, which follows ``operand_valid`` by one cycle, so
+       every value that is read is the one that the design loads. The
+       mutation tool's proof did not finish within its time.
+   * - ``brx_gap_lane`` (``u_lane_a``), ``operand_lag[3]`` stuck at 0 in the
+       load of ``product_lag``
+     - equivalent at ``PRED_ORDER`` 8
+     - Lane A takes the odd lags up to the run-time order, which is at most
+       ``PRED_ORDER``, so at order 8 its lags are 1, 3, 5 and 7 and bit 3 is
+       never set. At order 10 the ``carrier`` run catches it.

@@ -134,11 +134,13 @@ module brx_tb;
 
   // clocks
 
+  bit core_clock_held = 1'b0;
+
   initial begin
     wait (clocks_on);
     forever begin
       #(period_ns / 2.0);
-      clk_core = ~clk_core;
+      clk_core = core_clock_held ? 1'b0 : ~clk_core;
     end
   end
 
@@ -652,6 +654,36 @@ module brx_tb;
       fail($sformatf("BIST_STATUS.FAIL is set, first failing macro %0d", status[4:2]));
   endtask
 
+  // a BIST run cut short before March C- could have covered the first macro
+  // must end without DONE. The ring drops transfers while BIST holds the
+  // datapath in reset, so the status is read after bist_en falls.
+  task automatic bist_cut_short();
+    logic [15:0] status;
+    bit answered;
+    bist_en = 1'b1;
+    repeat (10 * 512)
+      @(posedge clk_core);
+    bist_en = 1'b0;
+    repeat (4)
+      cfg_edge();
+    ring_read(7'h09, status, answered);
+    if (answered && status[1:0] != 2'b00)
+      fail($sformatf("BIST_STATUS reads 0x%04h after a BIST run cut short, DONE and FAIL should be clear",
+                     status));
+  endtask
+
+  // rst_n is asserted asynchronously, so the core hard reset must clear the
+  // MAC lines with clk_core stopped
+  task automatic reset_with_core_stopped();
+    @(negedge clk_core);
+    core_clock_held = 1'b1;
+    #(2.0 * period_ns);
+    rst_n = 1'b0;
+    #(period_ns);
+    if ({mac_data, mac_inv, mac_valid, mac_chan, mac_sob, mac_eob, clk_mac} !== '0)
+      fail("MAC lines are not low at once when rst_n falls with clk_core stopped");
+  endtask
+
   task automatic end_of_run(input logic [15:0] status_value, input logic [15:0] status_mask,
                             input int drain_words);
     int waited = 0;
@@ -728,6 +760,9 @@ module brx_tb;
         OP_WRITE_THEN_RESET: reset_after_frame(address, data, int'(argument), real'(mask));
         OP_END: begin
           end_of_run(data, mask, int'(argument));
+          if (test_name == "bist")
+            bist_cut_short();
+          reset_with_core_stopped();
           finish_run();
           return;
         end
