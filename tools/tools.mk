@@ -14,3 +14,6 @@ eq_reference = gatesyn ref --top brx_chip -G PRED_ORDER=$(1) $(addprefix --lib ,
 
 # equivalence of a netlist with that reference: $(call equivalence,JOB_DIR)
 equivalence = cd $(1) && eqcheck --config job.yaml
+
+# four-state netlist simulation from X with the kit's cell models, cell timing off: $(call sim_netlist,FILE_LIST,TOP,PLUSARGS)
+sim_netlist = poppy sim -f $(1) --top $(2) -nospecify $(3)
