@@ -1,4 +1,4 @@
-# equivalence of the last netlist of the flow with the RTL: make eqcheck [EQ_NETLIST=FILE]
+# equivalence of the last netlist of the flow with the RTL: make equiv [EQ_NETLIST=FILE]
 
 EQ_NETLIST ?= $(SYNTH_DIR)/brx_chip.v
 EQ_STAGES ?= $(SYNTH_DIR)/stages
@@ -15,8 +15,8 @@ EQ_LIBERTY = $(EQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # are only metal on the pad pins, are dropped too; the checker takes pads for
 # boxes, so scan_en's pad becomes a wire in both copies and the held 0 reaches
 # the scan enables
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST)
+.PHONY: equiv
+equiv: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(call eq_reference,$(PRED_ORDER),$(EQ_DIR)/in/ref.v,$(EQ_LIBERTY),$(SYNTH_RTL))
@@ -28,5 +28,5 @@ eqcheck: $(EQ_NETLIST)
 	  $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/net.v
 	grep -q 'assign .* = scan_en;' $(EQ_DIR)/in/ref.v && grep -q 'assign .* = scan_en;' $(EQ_DIR)/in/net.v
 	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
-	sed -e "s|@LIBERTY@|$$(echo $(EQ_LIBERTY) | sed 's/ /, /g')|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	sed -e "s|@LIBERTY@|$$(echo $(EQ_LIBERTY) | sed 's/ /, /g')|" tools/equiv.yaml > $(EQ_DIR)/job.yaml
 	$(call equivalence,$(EQ_DIR))
