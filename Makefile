@@ -1,8 +1,9 @@
 include tools/tools.mk
 include tools/synth.mk
 include tools/pnr.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 include tests/cases.mk
+include tests/checks.mk
 
 SIGNOFF_CONFIG := signoff/brx_chip.toml
 UNITS := solver equalizer gap_acc canceller io infra
@@ -33,7 +34,7 @@ ci-early:
 
 ci-equiv:
 	test -f $(CI_RESULTS)/3_place.v
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(CI_RESULTS)/3_place.v
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(CI_RESULTS)/3_place.v
 
 # unit benches against the unit models
 unit:
