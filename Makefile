@@ -8,7 +8,7 @@ include tests/checks.mk
 SIGNOFF_CONFIG := signoff/brx_chip.toml
 UNITS := solver equalizer gap_acc canceller io infra
 
-.PHONY: test ci-bench ci-flow ci-early ci-equiv unit signoff handoff clean-build
+.PHONY: test ci-bench ci-flow ci-early ci-equiv ci-checks unit signoff handoff clean-build
 
 CI_RESULTS := build/flow/ci/results/ihp-sg13g2/brx_chip/base
 
@@ -18,6 +18,7 @@ test:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory ci-early
 	$(MAKE) --no-print-directory ci-equiv
+	$(MAKE) --no-print-directory ci-checks
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff_ci_bench
@@ -35,6 +36,10 @@ ci-early:
 ci-equiv:
 	test -f $(CI_RESULTS)/3_place.v
 	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(CI_RESULTS)/3_place.v
+
+# four-state simulation, and the scan shift through both chains of the CI placement
+ci-checks:
+	$(MAKE) --no-print-directory checks SCAN_RUN=ci
 
 # unit benches against the unit models
 unit:
