@@ -13,6 +13,8 @@ set_max_fanout 8 [current_design]
 # every input pad is driven from the board by a modest buffer
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
-# one bound for every asynchronous crossing and input: the functional core
-# period, the shortest period on either side of any crossing in this design
-set crossing_bound 8.138
+# one bound for every asynchronous crossing and input: the core period of the
+# mode, the shortest period on either side of any crossing in this design
+# (8.138 ns in func and bist, 50 ns in shift, where rst_n reaches every
+# flip-flop through the synchronizers' test bypass)
+set crossing_bound [get_property [get_clocks clk_core] period]

@@ -160,7 +160,8 @@ Exceptions
 
 Every crossing between the asynchronous clocks, and every path from an
 asynchronous pin, is bounded by ``set_max_delay -ignore_clock_latency`` of
-one functional core period, 8.138 ns, with its hold check removed by
+one core period of the mode (8.138 ns in func and bist, 50 ns in shift),
+with its hold check removed by
 ``set_false_path -hold``. No clock groups and no full false paths are used,
 so each such path keeps a bound. The cells are found by name on the flat
 netlist, which keeps the RTL's register names.
@@ -253,8 +254,11 @@ logic in each direction.
 Crossings
 ~~~~~~~~~
 
-The bound of 8.138 ns is one functional core period, the shortest period on
-either side of any crossing in the design. Bits of a Gray pointer therefore
+The bound is one core period of the mode, the shortest period on either side
+of any crossing in the design: 8.138 ns in func and bist. In shift every
+clock runs at 50 ns, and ``rst_n`` reaches every flip-flop through the reset
+synchronizers' test bypass, a tree far longer than one functional period, so
+the bound there is 50 ns. Bits of a Gray pointer therefore
 arrive within one period of their source clock of each other, so at most one
 bit is seen changing. FIFO words and held ring data settle well
 before the two synchronizer stages have passed their qualifier on. The bound
