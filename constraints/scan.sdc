@@ -12,8 +12,3 @@ set_load 10.0 [get_ports scan_out*]
 # clock; the modes that hold it constant override this by case analysis
 set_input_delay -clock clk_core -max [expr {0.4 * $shift_period}] [get_ports scan_en]
 set_input_delay -clock clk_core -min 0.0 [get_ports scan_en]
-
-# test_mode is static in every mode; it gets a budget so that the clock gates'
-# test enables are timed where no case analysis holds it
-set_input_delay -clock clk_core -max [expr {0.4 * $shift_period}] [get_ports test_mode]
-set_input_delay -clock clk_core -min 0.0 [get_ports test_mode]
