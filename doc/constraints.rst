@@ -135,7 +135,7 @@ from the board by an ``sg13g2_buf_4``.
      - 10 pF
    * - ``scan_in``, ``scan_out``
      - ``clk_core``
-     - 0 min, 40% of the period max
+     - 20% of the period min, 40% max
      - 0 min, 20% of the period max
      - 10 pF
    * - ``rst_n``, ``bist_en``
@@ -267,9 +267,15 @@ ignores clock latency, so the clock trees of the two domains do not enter it.
 Scan
 ~~~~
 
-The tester drives ``scan_in`` up to 40% of the shift period after the
+The tester drives ``scan_in`` from 20% to 40% of the shift period after the
 ``clk_core`` edge and strobes ``scan_out`` 20% of the period before the next
-one: 20 ns and 10 ns at the 50 ns shift clock. The budgets are shares of the
-period, so that the same file serves the functional modes, where ``scan_en``
-holds every flip-flop on its functional input and the tester ignores
-``scan_out``.
+one: 10 to 20 ns and 10 ns at the 50 ns shift clock. The hold of a fifth of
+the period covers the insertion delay of the shift clock, which would
+otherwise need a long chain of hold buffers behind ``scan_in``. The budgets
+are shares of the period, so that the same file serves the functional modes,
+where ``scan_en`` holds every flip-flop on its functional input and the
+tester ignores ``scan_out``. In func and bist the setup of the scan ports is
+removed by a false path, because the scan data pins are deselected there.
+The equivalence proof of the placed netlist, with ``scan_en`` held at 0 and
+the scan outputs taken off, shows that those paths carry no function. Their
+hold stays checked in every mode.

@@ -88,7 +88,7 @@ load_ff = 10000.0
 
 [[timing.port]]
 name = "scan_in*"
-input_pct = [0.0, 40.0]
+input_pct = [20.0, 40.0]
 
 [[timing.port]]
 name = "scan_out*"
