@@ -1,0 +1,84 @@
+# hand-off views of a routed run: make handoff-views [HANDOFF_RUN=final] [HANDOFF_GDS=FILE]; make pinout
+
+HANDOFF_RUN ?= final
+HANDOFF_DIR = build/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_RESULTS = build/flow/$(HANDOFF_RUN)/results/ihp-sg13g2/brx_chip/base
+HANDOFF_PLAN = build/flow/$(HANDOFF_RUN)/floorplan/floorplan.json
+HANDOFF_ODB = $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(HANDOFF_RESULTS)/6_final.gds
+HANDOFF_SPEF = $(HANDOFF_RESULTS)/6_final.spef
+
+# the kit's views at each corner; pads and SRAMs are characterized at their own supply and temperature
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+HANDOFF_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+  RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+HANDOFF_IO_slow_1p08V_125C = slow_1p08V_3p0V_125C
+HANDOFF_IO_typ_1p20V_25C = typ_1p2V_3p3V_25C
+HANDOFF_IO_fast_1p32V_m40C = fast_1p32V_3p6V_m40C
+HANDOFF_SRAM_slow_1p08V_125C = slow_1p08V_125C
+HANDOFF_SRAM_typ_1p20V_25C = typ_1p20V_25C
+HANDOFF_SRAM_fast_1p32V_m40C = fast_1p32V_m55C
+HANDOFF_IOVDD_slow_1p08V_125C = 3.0
+HANDOFF_IOVDD_typ_1p20V_25C = 3.3
+HANDOFF_IOVDD_fast_1p32V_m40C = 3.6
+handoff_libs = $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
+  $(HANDOFF_KIT)/sg13g2_io/lib/sg13g2_io_$(HANDOFF_IO_$(1)).lib \
+  $(foreach macro,$(HANDOFF_MACROS),$(HANDOFF_KIT)/sg13g2_sram/lib/$(macro)_$(HANDOFF_SRAM_$(1)).lib)
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,brx_chip.gds brx_chip.lef brx_chip.v brx_chip.sdc \
+  brx_chip_nominal.spef pinout.rst $(foreach corner,$(HANDOFF_CORNERS),brx_chip_$(corner).lib))
+
+.PHONY: handoff-views pinout
+
+handoff-views: $(HANDOFF_DIR)/manifest.sha256
+	python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --plan $(HANDOFF_PLAN) \
+	  --corners $(HANDOFF_CORNERS) --spef nominal --run-sdc $(HANDOFF_RESULTS)/1_2_yosys.sdc \
+	  --annotation $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/annotation_$(corner).txt)
+
+$(HANDOFF_DIR)/manifest.sha256: $(HANDOFF_VIEWS)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > manifest.sha256
+
+$(HANDOFF_DIR)/brx_chip.gds: $(HANDOFF_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/brx_chip_nominal.spef: $(HANDOFF_SPEF)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/brx_chip.sdc: build/synth/brx_chip.sdc constraints/scan.sdc
+	mkdir -p $(HANDOFF_DIR)
+	cat $^ > $@
+
+# the models are written without the board's driving cell, which would otherwise be counted into every arc
+$(HANDOFF_WORK)/model.sdc: $(HANDOFF_DIR)/brx_chip.sdc
+	mkdir -p $(HANDOFF_WORK)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/brx_chip.lef $(HANDOFF_DIR)/brx_chip.v &: $(HANDOFF_ODB) flow/handoff_views.tcl
+	mkdir -p $(HANDOFF_WORK)
+	cd $(HANDOFF_WORK) && BRX_LIBS="" BRX_ODB=$(abspath $(HANDOFF_ODB)) \
+	  BRX_LEF=$(abspath $(HANDOFF_DIR)/brx_chip.lef) BRX_VERILOG=$(abspath $(HANDOFF_DIR)/brx_chip.v) \
+	  laypnr -threads 4 -exit $(abspath flow/handoff_views.tcl) > layout.log 2>&1 \
+	  || { tail -20 layout.log; exit 1; }
+
+# one corner a session, so that no view takes another corner's delays; write_timing_model gives
+# IOVDD the core voltage, so the map is set to the pad cells' supply of the corner
+$(HANDOFF_DIR)/brx_chip_%.lib $(HANDOFF_WORK)/annotation_%.txt: $(HANDOFF_ODB) $(HANDOFF_SPEF) \
+    $(HANDOFF_WORK)/model.sdc flow/handoff_views.tcl
+	cd $(HANDOFF_WORK) && BRX_LIBS="$(call handoff_libs,$*)" BRX_ODB=$(abspath $(HANDOFF_ODB)) \
+	  BRX_SDC=$(abspath $(HANDOFF_WORK)/model.sdc) BRX_SPEF=$(abspath $(HANDOFF_SPEF)) BRX_CORNER=$* \
+	  BRX_ANNOTATION=$(abspath $(HANDOFF_WORK)/annotation_$*.txt) \
+	  BRX_LIBERTY=$(abspath $(HANDOFF_WORK)/brx_chip_$*.lib) \
+	  laypnr -threads 4 -exit $(abspath flow/handoff_views.tcl) > timing_$*.log 2>&1 \
+	  || { tail -20 timing_$*.log; exit 1; }
+	sed 's/voltage_map("IOVDD", [0-9.]*)/voltage_map("IOVDD", $(HANDOFF_IOVDD_$*))/' \
+	  $(HANDOFF_WORK)/brx_chip_$*.lib > $(HANDOFF_DIR)/brx_chip_$*.lib
+
+$(HANDOFF_DIR)/pinout.rst: $(HANDOFF_PLAN) $(HANDOFF_DIR)/brx_chip.v scripts/pinout.py
+	python3 scripts/pinout.py --plan $(HANDOFF_PLAN) --netlist $(HANDOFF_DIR)/brx_chip.v --out $@
+
+pinout: $(HANDOFF_DIR)/pinout.rst
+	cp $< doc/pinout.rst
