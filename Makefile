@@ -2,6 +2,7 @@ include tools/tools.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/equiv.mk
+include tools/handoff.mk
 include tests/cases.mk
 include tests/checks.mk
 
@@ -49,6 +50,9 @@ unit:
 signoff: synth
 	$(MAKE) --no-print-directory pnr-final PNR_RUN=final
 	signoff run $(SIGNOFF_CONFIG) -j 8
+
+# GDS, LEF, Liberty, netlist, SPEF, SDC and pinout of the final layout
+handoff: handoff-views
 
 clean-build:
 	rm -rf build/synth build/flow build/eq build/signoff*
