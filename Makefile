@@ -9,7 +9,7 @@ include tests/checks.mk
 SIGNOFF_CONFIG := signoff/brx_chip.toml
 UNITS := solver equalizer gap_acc canceller io infra
 
-.PHONY: test ci-bench ci-flow ci-early ci-equiv ci-checks unit signoff handoff clean-build
+.PHONY: test ci-bench ci-flow ci-early ci-equiv ci-checks unit signoff signoff-scripts signoff-ir signoff-clock signoff-layers signoff-checks handoff clean-build
 
 CI_RESULTS := build/flow/ci/results/ihp-sg13g2/brx_chip/base
 
@@ -46,10 +46,35 @@ ci-checks:
 unit:
 	for unit in $(UNITS); do $(MAKE) -C tests/unit/$$unit || exit 1; done
 
-# every level from a clean checkout to GDS, then the whole sign-off
-signoff: synth
-	$(MAKE) --no-print-directory pnr-final PNR_RUN=final
-	signoff run $(SIGNOFF_CONFIG) -j 8
+# every level from a clean checkout to GDS, then the whole sign-off and the
+# project's own scripts; every step runs, and the first failure sets the exit
+FINAL_RESULTS := build/flow/final/results/ihp-sg13g2/brx_chip/base
+FINAL_REPORTS := build/flow/final/reports/ihp-sg13g2/brx_chip/base
+SIGNOFF_OUT := build/signoff/brx_chip
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory synth || status=1; \
+	$(MAKE) --no-print-directory pnr-final PNR_RUN=final || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
+	exit $$status
+
+# the targets that the sign-off command does not measure
+signoff-scripts: signoff-ir signoff-clock signoff-layers signoff-checks handoff
+
+signoff-ir:
+	python3 scripts/ir_report.py --ir $(SIGNOFF_OUT)/ir --clock-cells $(FINAL_REPORTS)/clock_6_final_slow.tsv
+
+signoff-clock:
+	python3 scripts/clock_report.py slow=$(FINAL_REPORTS)/clock_6_final_slow.tsv fast=$(FINAL_REPORTS)/clock_6_final_fast.tsv
+
+signoff-layers:
+	python3 scripts/check_signal_layers.py $(FINAL_RESULTS)/6_final.def
+
+signoff-checks:
+	$(MAKE) --no-print-directory checks SCAN_RUN=final SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v \
+	  XPROP_NETLIST=$(FINAL_RESULTS)/6_final.v CHECKS_BUILD=build/checks_final
 
 # GDS, LEF, Liberty, netlist, SPEF, SDC and pinout of the final layout
 handoff: handoff-views
