@@ -29,6 +29,7 @@ export FOOTPRINT_TCL = $(BRX_FLOW)/pads.tcl
 export MACRO_PLACEMENT_TCL = $(BRX_FLOW)/macros.tcl
 export TAPCELL_TCL = $(BRX_FLOW)/rows.tcl
 export PDN_TCL = $(BRX_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(BRX_FLOW)/pad_feeds.tcl
 export DONT_BUFFER_PORTS = 1
 
 # scan: flops swapped before the grid, chains stitched after the first global placement
@@ -42,6 +43,21 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(BRX_FLOW)/tracks.tcl
 export POST_DETAIL_PLACE_TCL = $(BRX_FLOW)/reports.tcl
 export DONT_USE_CELLS += sg13g2_IOPad*
 export POST_GLOBAL_PLACE_TCL = $(BRX_FLOW)/release_regions.tcl
+
+# clock tree: the trunk is placed by hand, the tree builder only hangs the leaf trees below its taps
+export PRE_CTS_TCL = $(BRX_FLOW)/clock_trunk.tcl
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -apply_ndr none -no_inverters
+# timing is repaired only once the clocks are propagated and the port budgets follow the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BRX_FLOW)/clock_repair.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(BRX_FLOW)/route_layers.tcl
+export POST_DETAIL_ROUTE_TCL = $(BRX_FLOW)/clock_eco.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

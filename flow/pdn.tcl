@@ -20,20 +20,18 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 20.0 -spacing
 # cell rails
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
-# vertical straps over the whole core
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0 -pitch 80.0 -offset 20.0 \
+# vertical straps over the whole core, at half the horizontal pitch so that the via stacks
+# from the rails stand every 40 um along each row
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0 -pitch 40.0 -offset 20.0 \
   -extend_to_core_ring
 
-# horizontal straps, twice as dense over the channel
+# horizontal straps over each region at the channel's pitch, since the gap accumulator
+# in the north band draws as much current per area as the channel
 lassign $::brx_core core_x0 core_y0 core_x1 core_y1
 foreach entry $::brx_regions {
   lassign $entry name box
   lassign $box x0 y0 x1 y1
-  if { $name == "channel" } {
-    set pitch 80.0
-  } else {
-    set pitch 160.0
-  }
+  set pitch 80.0
   set first [expr {$y0 - $core_y0 + 20.0}]
   set count [expr {int(($y1 - $y0 - 26.0) / $pitch) + 1}]
   add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch $pitch -offset $first \

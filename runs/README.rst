@@ -1,9 +1,13 @@
 Runs
 ====
 
-Placement runs of ``brx_chip`` on the synthesized netlist. Slack is at the
-slow corner with ideal clocks. Hold, overflow and DRC wait for the clock tree
-and routing.
+Layout runs of ``brx_chip`` on the synthesized netlist. Setup slack is at
+the slow corner and hold at the fast corner, in the functional mode of
+sign-off, with estimated wires before routing and extracted parasitics after
+it; placement runs have ideal clocks. Where a run has ends that fail only on
+scan or reset ports, the register-to-register slack of ``clk_core`` is given
+first. Overflow counts the gcell edges over the reserved capacity of global
+routing, and DRC the markers that detailed routing leaves.
 
 .. list-table::
    :header-rows: 1
@@ -24,3 +28,51 @@ and routing.
      - not run
      - not run
      - die 6.605 mm2, core 3.345 mm2, cells 1.136 mm2
+   * - :doc:`cts1`
+     - clock tree
+     - +0.962 ns (registers), -3.602 ns (scan ports)
+     - -8.5 ns
+     - -0.899 ns (``scan_in[0]``), slow corner
+     - not run
+     - not run
+     - core 3.345 mm2, utilization 56.8%
+   * - :doc:`route1`
+     - GDS
+     - +1.632 ns (registers), -5.525 ns (scan and reset ports)
+     - -33.5 ns
+     - +0.289 ns (registers), -0.291 ns (``scan_in[0]``)
+     - 92 edges, none over the tracks
+     - 0
+     - die 6.662 mm2, core 3.386 mm2, cells 1.252 mm2, utilization 56.7%
+   * - :doc:`route2`
+     - GDS
+     - +1.632 ns (registers), -5.525 ns (scan and reset ports)
+     - -33.5 ns
+     - +0.289 ns (registers), -0.291 ns (``scan_in[0]``)
+     - as route1
+     - 0
+     - as route1
+   * - :doc:`route3`
+     - GDS
+     - +1.723 ns (registers), -6.168 ns (scan and reset ports)
+     - -461.7 ns
+     - +1.160 ns (registers), -0.038 ns (``scan_in[0]``)
+     - 301 edges, none over the tracks
+     - 0
+     - die 6.662 mm2, core 3.386 mm2, cells 1.267 mm2, utilization 57.2%
+   * - :doc:`route6`
+     - GDS
+     - +1.611 ns (registers), -6.268 ns (scan and reset ports)
+     - -90.2 ns
+     - +1.294 ns (registers), -0.021 ns (``scan_in[0]``)
+     - 1,714 edges, none over the tracks
+     - 0
+     - die 6.662 mm2, core 3.386 mm2, cells 1.256 mm2, utilization 56.8%
+   * - :doc:`route7`
+     - GDS
+     - +1.557 ns (registers), -2.767 ns (lockup latch and ``rst_n``)
+     - -34.4 ns
+     - +0.292 ns (registers), +0.075 ns (all ends)
+     - 754 edges, none over the tracks
+     - 0
+     - die 6.662 mm2, core 3.386 mm2, cells 1.193 mm2, utilization 55.0%

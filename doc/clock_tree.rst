@@ -1,0 +1,126 @@
+Clock tree
+==========
+
+``clk_core`` is distributed from its pad at the south-west corner by a trunk
+of fixed buffers along the west edge of the core and three leaf trees below
+it, one for each region of the floorplan. ``clk_smp`` and ``clk_cfg`` get
+small trees of their own from their pads. The trunk and its taps are placed
+by ``flow/clock_trunk.tcl`` before the tree is built, the leaf trees by the
+router's tree builder, and the balance between the taps and the lead of the
+macros by ``flow/clock_repair.tcl`` and, once routed, ``flow/clock_eco.tcl``.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Quantity
+     - Limit
+   * - Insertion delay from the ``clk_core`` pad, every sink
+     - 3.5 ns
+   * - Skew over all ``clk_core`` sinks, macro clock pins included
+     - 0.6 ns
+   * - Lead of a macro port's clock pin over each of its read registers, slow corner
+     - 0.2 to 0.4 ns
+   * - Loads of a clock buffer or clock gate
+     - 8
+
+Trunk
+-----
+
+Six ``sg13g2_buf_16`` cells form the trunk. They stand in the column of the
+TopMetal1 strap nearest the core's west edge, fixed, and are never sized or
+removed by a repair. The first and third sit under the crossing of that strap
+with a TopMetal2 strap, where the via stacks from the rails reach the top
+metals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Place
+     - Drives
+   * - ``clk_core_trunk_0``
+     - south band, the row under the first TopMetal2 strap, beside the pad
+     - ``clk_core_trunk_1``
+   * - ``clk_core_trunk_1``
+     - top row of the south band below the keep-out of ``u_bb0``
+     - ``clk_core_trunk_2``, across the south strip (about 320 um)
+   * - ``clk_core_trunk_2``
+     - first channel row under a TopMetal2 strap
+     - the three taps
+   * - ``clk_core_tap_south``, ``clk_core_tap_channel``, ``clk_core_tap_north``
+     - one row above ``clk_core_trunk_2``, side by side
+     - the leaf tree of their region
+
+Every sink of the pad's net is moved to the tap of the region that holds it,
+by the region boxes of the floorplan (the strips belong to the channel). Clock
+gates are sinks of their tap, and their registers follow them.
+
+Leaf trees
+----------
+
+The leaf trees are built in two passes. The first builds the trees behind the
+clock gates, and those of ``clk_smp`` and ``clk_cfg`` from their pad nets.
+The second builds the three tap trees, which then see the gated trees'
+insertion delays and reach each gate earlier by that much. Clusters hold at
+most eight sinks, which is the kit's fanout limit, each tree is held to
+0.25 ns of skew, and no clock net gets a non-default rule. The trees are
+built from buffers alone, because the flow's tree step copies every clock
+inverter next to each of its registers before the second pass, which left
+single buffers driving up to 51 inverters.
+
+Tap balance
+-----------
+
+The tap trees differ in depth, since the south band holds about 200 sinks and
+the channel and north band about 4,000 each. Delay cells are put between
+``clk_core_trunk_2`` and a tap whose sinks are earlier, on average, than
+those of the latest tap, largest first (``sg13g2_dlygate4sd3_1``, ``sd2``,
+``sd1``, ``sg13g2_buf_2``), until the tap is within 40 ps or the next cell
+would overshoot by more. They are named ``clk_core_delay_REGION_N``.
+
+Estimated and extracted wires put the taps up to 0.1 ns apart and move the
+read registers by some tens of picoseconds. The delay cells are therefore
+chosen again on the routed design, with extracted parasitics, by trying each
+cell in place. The changed cells are legalized and only their nets and those
+of cells that moved are routed again.
+
+Macro lead
+----------
+
+The read path of the 512x32 macros has 0.6 ns at the slow corner with ideal
+clocks, so each macro port is clocked 0.2 to 0.4 ns before its read
+registers. A read register is a flop whose data input the macro's
+``X_DOUT`` reaches through buffers only. The read registers of a port that
+share a leaf net get a clock cell of their own (``clk_lead_MACRO_PORT_N``),
+from ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``, ``sd2`` and ``sd3``,
+whichever puts the group's worst register nearest a lead of 0.3 ns, or none.
+The choice is made at the slow corner after the tree and made again on the
+extracted routes, where ``sg13g2_buf_2`` and ``sg13g2_buf_4`` are tried too
+and the aim is 0.29 ns, because the metal fill added after routing delays
+the read registers' clocks by up to 10 ps. At the fast corner the same cells
+give 0.1 to 0.2 ns, where the read path has ample slack.
+
+Timing repair
+-------------
+
+After the tree the constraints are read again with ``::clock_tree_built``
+set, the clocks are propagated and timing is repaired at both corners with a
+setup margin of 0.05 ns and a hold margin of 0.1 ns, which the SRAMs' hold
+needs. The trunk, tap, delay and lead cells are don't-touch.
+
+Report
+------
+
+``make pnr-cts`` and ``make pnr-route`` write, for each corner in a session
+of its own, the arrival of every ``clk_core`` register and macro clock pin
+and of every read register with its macro port's pin, from the placed tree
+with estimated wires or from the routed design with extracted parasitics.
+It also lists every cell of the three clock networks, for the drop report,
+and every clock net with more than eight loads. ``scripts/clock_report.py``
+reads them and fails on an insertion delay over 3.5 ns, a skew over 0.6 ns,
+a clock net over eight loads, a clock pin without an arrival, a read register
+outside 0.2 to 0.4 ns at the slow corner, a line it cannot read, or a report
+without its closing count. Arrivals include the 5% late derate. The
+insertion delay counts from the arrival at the pad's input, since the
+board's driver takes about 2.1 ns at the slow corner to charge the bond
+pad.

@@ -1,0 +1,169 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# the tap delays and lead cells were chosen on estimated wires. They are chosen again on the
+# extracted routes by trying each cell in place, and only the nets of changed cells are routed anew.
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/5_2_route_clock.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_clock.spef
+global_route -start_incremental
+
+proc late_arrival { iterm } {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc mean_arrival { iterms } {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [late_arrival $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+proc clock_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^sg13g2_(buf|inv|dlygate)} $master] } {
+      set output [$inst findITerm X]
+      if { $output == "NULL" } {
+        set output [$inst findITerm Y]
+      }
+      lappend sinks {*}[clock_sinks [$output getNet]]
+    } elseif { [string match sg13g2_*lgcp* $master] } {
+      lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# the master of a cell that brings a measure nearest its aim
+proc best_master { inst masters measure aim } {
+  set db [ord::get_db]
+  set best [[$inst getMaster] getName]
+  set best_error [expr {abs([{*}$measure] - $aim)}]
+  set start $best
+  foreach master $masters {
+    $inst swapMaster [$db findMaster $master]
+    set error [expr {abs([{*}$measure] - $aim)}]
+    if { $error < $best_error - 0.005 } {
+      set best $master
+      set best_error $error
+    }
+  }
+  $inst swapMaster [$db findMaster $best]
+  return [expr {$best != $start}]
+}
+
+set changed {}
+set delay_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# tap delays against the latest tap that has none
+set taps {}
+set latest 0.0
+foreach region {south channel north} {
+  set tap [$block findInst clk_core_tap_$region]
+  set sinks [clock_sinks [[$tap findITerm X] getNet]]
+  dict set taps $region $sinks
+  if { ![string match clk_core_delay_* [[[[[$tap findITerm A] getNet] getFirstOutput] getInst] getName]] } {
+    set latest [expr {max($latest, [mean_arrival $sinks])}]
+  }
+}
+foreach region [dict keys $taps] {
+  foreach inst [$block getInsts] {
+    if { ![string match clk_core_delay_${region}_* [$inst getName]] } {
+      continue
+    }
+    $inst setDoNotTouch 0
+    if { [best_master $inst $delay_masters [list mean_arrival [dict get $taps $region]] $latest] } {
+      lappend changed $inst
+    }
+    $inst setDoNotTouch 1
+  }
+  utl::info FLW 971 [format "clock tap %s: mean arrival %.3f ns against %.3f" $region \
+    [mean_arrival [dict get $taps $region]] $latest]
+}
+
+# lead cells against their macro's clock pin, aimed 10 ps under the middle of the window,
+# since the metal fill added after routing delays the read registers by up to that much
+proc lead_mean { loads macro_pin } {
+  return [expr {[mean_arrival $loads] - [late_arrival $macro_pin]}]
+}
+set lead_masters {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+foreach inst [$block getInsts] {
+  if { ![regexp {^clk_lead_.*_([A-Z])_\d+$} [$inst getName] -> port] } {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  set data [[[lindex $loads 0] getInst] findITerm D]
+  set macro ""
+  set net [$data getNet]
+  for { set depth 0 } { $depth < 8 && $macro == "" } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      break
+    } elseif { [[$driver getMaster] isBlock] } {
+      set macro $driver
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  if { $macro == "" } {
+    utl::warn FLW 974 "no macro found behind the loads of [$inst getName]"
+    continue
+  }
+  $inst setDoNotTouch 0
+  if { [best_master $inst $lead_masters [list lead_mean $loads [$macro findITerm ${port}_CLK]] 0.29] } {
+    lappend changed $inst
+  }
+  $inst setDoNotTouch 1
+}
+utl::info FLW 972 "[llength $changed] clock cells changed on the routed design"
+
+# new masters onto legal sites, then the nets of every cell that moved or changed
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+detailed_placement
+set touched {}
+foreach inst [$block getInsts] {
+  if { [$inst getLocation] != [dict get $places [$inst getName]] || $inst in $changed } {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+utl::info FLW 973 "[dict size $touched] nets routed again"
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+if { [dict size $touched] } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_clock.rpt -verbose 1
+}
