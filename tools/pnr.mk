@@ -58,11 +58,13 @@ pnr-ci: pnr-floorplan-data
 	    $(PNR_PLATFORM)/lef/bondpad_70x70.lef $(PNR_SRAM)/lef/RM_IHPSG13_*_bm_bist.lef
 
 # picture of the placed layout
+PNR_PICTURE_LEFS = $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef $(PNR_PLATFORM)/lef/sg13g2_io.lef \
+  $(PNR_PLATFORM)/lef/bondpad_70x70.lef $(foreach macro,$(PNR_MACRO_NAMES),$(PNR_SRAM)/lef/$(macro).lef)
 pnr-picture:
 	cd $(PNR_DIR) && BRX_ODB=$(PNR_RESULTS)/3_place.odb BRX_DEF=$(PNR_RESULTS)/3_place.def laypnr -exit $(abspath flow/write_def.tcl) \
 	  > $(PNR_LOGS)/write_def.log 2>&1
 	cd $(PNR_DIR) && QT_QPA_PLATFORM=offscreen BRX_DEF=$(PNR_RESULTS)/3_place.def \
-	  BRX_LEFS="$(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef $(PNR_PLATFORM)/lef/sg13g2_io.lef $(PNR_PLATFORM)/lef/bondpad_70x70.lef $(wildcard $(PNR_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(PNR_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PNR_SRAM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef $(PNR_SRAM)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef)" \
+	  BRX_LEFS="$(PNR_PICTURE_LEFS)" \
 	  BRX_IMAGE=$(abspath doc/layout_placed.png) \
 	  openroad -exit $(abspath flow/picture.tcl) > $(PNR_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(PNR_LOGS)/picture.log; exit 1; }
@@ -79,13 +81,18 @@ PNR_LIBS_slow = $(PNR_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PNR_PLA
 PNR_LIBS_fast = $(PNR_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PNR_PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(foreach macro,$(PNR_MACRO_NAMES),$(PNR_SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
 
-# timing and clock reports of a saved stage at both corners: $(call pnr_stage_report,STAGE,PARASITICS)
-pnr_stage_report = $(foreach corner,slow fast,cd $(PNR_DIR) && BRX_ODB=$(PNR_RESULTS)/$(1).odb BRX_SDC=$(PNR_RESULTS)/1_2_yosys.sdc \
+# timing in the sign-off modes and the clock report of a saved stage, one corner a session:
+# $(call pnr_stage_report,STAGE,PARASITICS)
+PNR_MODE_func = $(abspath constraints/func.sdc constraints/test_off.sdc constraints/scan.sdc)
+PNR_MODE_shift = $(abspath constraints/shift.sdc constraints/scan.sdc)
+pnr_stage_report = $(foreach corner,slow fast,$(foreach mode,func shift,cd $(PNR_DIR) && \
+	  BRX_ODB=$(PNR_RESULTS)/$(1).odb BRX_SDC="$(PNR_MODE_$(mode))" \
 	  BRX_LIBS="$(PNR_LIBS_$(corner))" BRX_PARASITICS=$(2) PLATFORM_DIR=$(PNR_PLATFORM) \
-	  BRX_CLOCK_REPORT=$(PNR_REPORTS)/clock_$(1)_$(corner).tsv BRX_TIMING_REPORT=$(PNR_REPORTS)/timing_$(1)_$(corner).txt \
-	  laypnr -exit $(abspath flow/stage_report.tcl) > $(PNR_LOGS)/stage_report_$(1)_$(corner).log 2>&1 \
-	  || { tail -20 $(PNR_LOGS)/stage_report_$(1)_$(corner).log; exit 1; }; cd $(CURDIR);) \
-	head -7 $(PNR_REPORTS)/timing_$(1)_slow.txt $(PNR_REPORTS)/timing_$(1)_fast.txt; \
+	  $(if $(filter func,$(mode)),BRX_CLOCK_REPORT=$(PNR_REPORTS)/clock_$(1)_$(corner).tsv) \
+	  BRX_TIMING_REPORT=$(PNR_REPORTS)/timing_$(1)_$(mode)_$(corner).txt \
+	  laypnr -exit $(abspath flow/stage_report.tcl) > $(PNR_LOGS)/stage_report_$(1)_$(mode)_$(corner).log 2>&1 \
+	  || { tail -20 $(PNR_LOGS)/stage_report_$(1)_$(mode)_$(corner).log; exit 1; }; cd $(CURDIR);)) \
+	grep -H _ns $(PNR_REPORTS)/timing_$(1)_*_*.txt; \
 	python3 scripts/clock_report.py slow=$(PNR_REPORTS)/clock_$(1)_slow.tsv fast=$(PNR_REPORTS)/clock_$(1)_fast.tsv \
 	  > $(PNR_REPORTS)/clock_$(1).txt; status=$$?; cat $(PNR_REPORTS)/clock_$(1).txt; exit $$status
 
@@ -109,9 +116,19 @@ $(PNR_DIR)/seal/sealring.gds: $(PNR_DIR)/floorplan/floorplan.mk
 	  -rd width=$(word 3,$(BRX_DIE)) -rd height=$(word 4,$(BRX_DIE)) -rd output=$@ > sealring.log 2>&1
 BRX_DIE = $(shell sed -n 's/^export DIE_AREA = //p' $(PNR_DIR)/floorplan/floorplan.mk 2>/dev/null)
 
-# metal fill, final timing and the GDS with its seal ring
+# metal fill, final timing and the GDS with its seal ring; the kit's filler then adds the
+# Activ and GatPoly fill and the metal fill that the router's rules leave out (about 25 minutes)
 pnr-final: pnr-floorplan-data $(PNR_DIR)/seal/sealring.gds
 	$(PNR_FLOW) USE_FILL=1 SEAL_GDS=$(PNR_DIR)/seal/sealring.gds finish
+	cd $(PNR_DIR) && PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py \
+	  -rd output_file=$(PNR_RESULTS)/6_final_filled.gds $(PNR_RESULTS)/6_final.gds > $(PNR_LOGS)/filler.log 2>&1 \
+	  || { tail -20 $(PNR_LOGS)/filler.log; exit 1; }
+	cd $(PNR_DIR) && QT_QPA_PLATFORM=offscreen BRX_DEF=$(PNR_RESULTS)/6_final.def BRX_LEFS="$(PNR_PICTURE_LEFS)" \
+	  BRX_IMAGE=$(abspath doc/layout.png) BRX_IMAGE_WIDTH=1000 \
+	  openroad -exit $(abspath flow/picture_routed.tcl) > $(PNR_LOGS)/picture_routed.log 2>&1 \
+	  || { tail -20 $(PNR_LOGS)/picture_routed.log; exit 1; }
+	convert doc/layout.png -colors 64 doc/layout.png
 	$(call pnr_stage_report,6_final,extract)
 
 # static drop estimate at the planning power, fed from the core pads, until sign-off's power run
