@@ -76,3 +76,11 @@ routing, and DRC the markers that detailed routing leaves.
      - 754 edges, none over the tracks
      - 0
      - die 6.662 mm2, core 3.386 mm2, cells 1.193 mm2, utilization 55.0%
+   * - :doc:`signoff1`
+     - whole sign-off on an earlier final layout (order 8)
+     - -3.897 ns (``scan_in[0]``); every functional path met
+     - -5.381 ns (func, slow)
+     - -0.594 ns (``scan_in[0]``)
+     - not read
+     - 0 router markers; 58 DRC deck markers (fill, TopMetal2 slits)
+     - die 6.452 mm2, core 3.236 mm2, cells 1.177 mm2, utilization 57.0%
