@@ -10,3 +10,7 @@ set_case_analysis 1 [get_ports bist_en]
 # mode, and their hold stays checked here
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
+
+# the lockup latches pass a chain from one clock domain to the next during
+# shift only; their loads are scan data pins, deselected here as above
+set_false_path -setup -from [get_cells scan_lockup_*]
