@@ -274,8 +274,5 @@ the period covers the insertion delay of the shift clock, which would
 otherwise need a long chain of hold buffers behind ``scan_in``. The budgets
 are shares of the period, so that the same file serves the functional modes,
 where ``scan_en`` holds every flip-flop on its functional input and the
-tester ignores ``scan_out``. In func and bist the setup of the scan ports is
-removed by a false path, because the scan data pins are deselected there.
-The equivalence proof of the placed netlist, with ``scan_en`` held at 0 and
-the scan outputs taken off, shows that those paths carry no function. Their
-hold stays checked in every mode.
+tester ignores ``scan_out``. The scan paths therefore meet the functional
+period too, and no exception covers them.

@@ -84,3 +84,11 @@ routing, and DRC the markers that detailed routing leaves.
      - not read
      - 0 router markers; 58 DRC deck markers (fill, TopMetal2 slits)
      - die 6.452 mm2, core 3.236 mm2, cells 1.177 mm2, utilization 57.0%
+   * - :doc:`final1`
+     - filled GDS, order 8; partial sign-off
+     - +0.508 ns (all ends), +2.528 ns (registers)
+     - 0
+     - +0.072 ns (all ends, fast)
+     - 380 edges, none short of tracks
+     - 0
+     - die 6.452 mm2, core 3.236 mm2, cells 1.125 mm2
