@@ -274,5 +274,13 @@ the period covers the insertion delay of the shift clock, which would
 otherwise need a long chain of hold buffers behind ``scan_in``. The budgets
 are shares of the period, so that the same file serves the functional modes,
 where ``scan_en`` holds every flip-flop on its functional input and the
-tester ignores ``scan_out``. The scan paths therefore meet the functional
-period too, and no exception covers them.
+tester ignores ``scan_out``. In func and bist the chains still cross from
+``clk_core``, where the scan ports are timed, into the ``clk_cfg`` and
+``clk_smp`` flip-flops at their heads and behind the lockup latches, which
+timed against ``clk_core`` gives edges a few nanoseconds apart. Those modes
+therefore bound the paths from ``scan_in``, to ``scan_out`` and from the
+lockup latches by one core period with ``set_max_delay
+-ignore_clock_latency``, as every other crossing. The scan data pins are
+deselected there, and the equivalence proof of the placed netlist with
+``scan_en`` held at 0 and the scan outputs taken off shows that the paths
+carry no function. Shift mode times them against its 50 ns clocks.
