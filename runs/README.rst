@@ -92,3 +92,11 @@ routing, and DRC the markers that detailed routing leaves.
      - 380 edges, none short of tracks
      - 0
      - die 6.452 mm2, core 3.236 mm2, cells 1.125 mm2
+   * - :doc:`signoff2`
+     - whole sign-off on final1
+     - +0.272 ns (every mode and corner, after the scan bounds)
+     - 0
+     - +0.049 ns
+     - as final1
+     - 0 router markers; DRC density, slit and fill rules open
+     - die 6.452 mm2, core 3.236 mm2, cells 1.125 mm2
