@@ -10,53 +10,70 @@ decisions to the MAC on a bus-invert coded bus. It is one flat level,
 `brx_chip`, with 78 pads, seven SRAM macros and about 58,000 logic cells at
 predictor order 8.
 
-![placed layout](doc/layout_placed.png)
+![routed layout](doc/layout.png)
 
-The design is **not signed off**. The RTL, the testbench and the flow through
-placement are in place. The clock tree, routing, GDS and the whole sign-off
-run (static IR drop included) are not yet done.
+The design is **not signed off**. It is routed to a filled GDS with its seal
+ring, and the whole sign-off ([runs/signoff2](runs/signoff2.rst)) leaves these
+items open: a strong carrier at band centre defeats the equalizer, the kit's
+density and TopMetal2 slit rules fail in the GDS, and sign-off counts the bond
+pads as signal wiring above Metal5. Timing in every mode and corner, static
+drop, equivalence, gate-level simulation (BIST on the final netlist among
+it), LVS, coverage and mutants pass.
 
 ## Targets and results
 
-Figures are from commit `048065b` unless a row names another run.
+Figures are from commit `c628ef1` (the layout was built at `82c878a`) and the run named in each row:
+`bench` is the bench under sign-off, `signoff2` the whole sign-off on the
+layout of `make pnr-final PNR_RUN=final`, and `flow` that layout's own
+reports with the project's scripts ([runs/final1](runs/final1.rst)).
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Sustained input rate | 6.0 core cycles a sample or less | 6.0 | bench `throughput`, sign-off `--only bench` |
+| Sustained input rate | 6.0 core cycles a sample or less | 6.0 | bench `throughput` |
 | Solver, idle | 1,000 cycles or less from the strobe | 470 | bench `solver` |
 | Solver, two strobes together | 2,457 cycles (20 us) or less | 865 | bench `solver` |
 | Decisions under a strong carrier | all correct | 175 of 200 wrong (open) | bench `carrier` |
-| Cells | about 32,000 (ceiling 64,000) | 57,875 logic, 60,447 all, order 8 | `make synth`, [runs/synth1](runs/synth1.rst) |
-| Utilization at freeze | 52% | 51.9% at synthesis, 54.2% placed | CI placement |
-| Placement density | channel 60%, bands 50% | channel 59.0%, north 48.0%, south 11.6% | CI placement |
-| Setup at placement, slow corner | no worse than -0.41 ns | see [runs](runs/README.rst) | placement runs |
-| Static IR drop, each rail | 2% at 1.25 times the virus power (1.6% at 1x) | not run | |
-| Clock buffers and gates | 1.5% drop at 1.25 times | not run | |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | not run | |
+| Static drop, worst rail, 1.25 times the virus power | 2% (1.6% at 1x) | 0.13% (1.28 mV at 1x, VSS) | signoff2 `ir`, 46.7 mW workload |
+| Clock buffers and gates, 1.25 times | 1.5% | 0.13%, worst of 1,634 clock cells | `make signoff-ir` |
+| Insertion delay from the pad | 3.5 ns | 2.27 ns | flow, `scripts/clock_report.py` |
+| Skew over all clk_core sinks, macro pins included | 0.6 ns | 0.50 ns (sign-off's own figure reads 0.68 ns) | flow, `scripts/clock_report.py` |
+| Macro clock lead over read registers | 0.2 to 0.4 ns | 0.12 to 0.36 ns; 16 registers under 0.2 ns (open) | flow |
+| Setup and hold, every mode and corner | no negative slack | +0.272 ns setup, +0.049 ns hold | signoff2 `slack` after the scan bounds |
 | Decision feedback subtract-and-slice | one cycle | one cycle in the RTL | equalizer chapter |
-| Equivalence, placed netlist with scan | proved | equivalent | `make ci-equiv` |
-| Coverage, mutants | 90% lines and branches; sign-off's bars | pass | `make ci-bench` |
+| Cells | about 32,000 (ceiling 64,000) | 57,513 logic, 60,429 all, order 8 | [runs/synth1](runs/synth1.rst) |
+| Utilization | 52% at synthesis | 51.9% at synthesis | CI placement |
+| Placement density | channel 60%, bands 50% | channel 59.1%, north 48.0%, south 11.5% | CI placement |
+| Equivalence, placed and final netlists | proved | equivalent | `make ci-equiv`, signoff2 `equiv` |
+| Coverage, mutants | 90% lines and branches; the tool's bars | 98.4%, 97.3%; 27 of 30 and 18 of 20 | signoff1, signoff2 |
+| LVS | clean | clean, 25 of 25 | signoff2 |
+| DRC | clean | fails: density windows, TopMetal2 slits and fill spacing (open) | signoff2 |
+| Gate-level runs, BIST on the final netlist | pass | 24 of 24 | signoff2 `gatesim` |
 
 ## What is closed and what is open
 
-Closed at this commit: the specification and interface description, the
-bit-exact model, the RTL of every unit at full size, the self-checking
-testbench (twelve runs, all passing against the model), coverage and
-mutants, constraints for the three modes with the early sign-off passing on
-the placed design, synthesis, the floorplan, pad ring, power grid, scan
-insertion and placement, and equivalence of the placed netlist.
+Closed: the specification and interface description, the bit-exact model,
+the RTL of every unit at full size, the self-checking testbench (twelve runs,
+all bit-exact with the model), coverage and mutants, constraints for the
+three modes, synthesis, the floorplan, pad ring, power grid, scan insertion,
+the designed clock trunk, routing, and equivalence of the placed and final
+netlists.
 
-Open, each listed in `signoff/pending` or below:
+Open, each listed in `signoff/pending` or in the run records:
 
 - Under a strong carrier at band centre, 64-QAM decisions are wrong (design
-  review S1). The feedforward filter and noise predictor are too short to undo
-  the canceller's own response; decision feedback spanning it is needed.
+  review S1). Decision feedback spanning the canceller's response, started
+  from a least-squares solve over the preamble, is needed.
 - No order in the accepted range reaches the planned 32,000 cells. The order
-  is 8, the nearest, and the planned size is corrected to about 58,000 logic
-  cells; the outline is sized from that, so the die is 2.54 mm.
-- Clock tree, routing, fill, GDS, static IR drop on the power-virus workload,
-  clock-cell drop, DRC, LVS and timing sign-off.
-- Six mutants survive (listed in the verification plan).
+  is 8, the nearest, the planned size is corrected to about 58,000 logic
+  cells, and the die is 2.54 mm square.
+- The GDS fails the kit's windowed metal density rules over the core and its
+  TopMetal2 slit rule at four places.
+- Sixteen read registers lead their macro's clock by less than the planned
+  0.2 ns at the slow corner, though their paths meet timing.
+- Sign-off's top-layer check counts the 62 bond pads as signal wiring on
+  TopMetal2; the project's own layer check shows no signal wire above Metal5.
+- The RTL is not frozen, because the fix of S1 changes the equalizer.
+- Five mutants survive, with reasons in the verification plan.
 
 ## Using the repository
 
