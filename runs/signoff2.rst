@@ -45,6 +45,15 @@ signoff-clock signoff-layers``).
      - error
      - no recorded figures yet
 
+The run took 45 minutes and ended::
+
+    FAIL  drc          3 of 9 items passed, 2678 s
+            fail rule/M2Fil.h: 9 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+            fail rule/Slt.c.TM2: 4 of 'Max. TopMetal2 width without requiring a slit = 30.00'
+            fail rule/TM2Fil.b: 52 of 'Min. TopMetal2:filler space = 3.00'
+    PASS  lvs          25 of 25 items passed, 1537 s
+    SIGNOFF FAIL brx_chip (not signed off): 25 passed; failed: drc, slack, record; open: routing, goals
+
 The project's own scripts on this layout::
 
     VDD          0.96 mV (0.08%) at 1x, 0.10% at 1.25x, at FILLER_242_2145
