@@ -117,13 +117,19 @@ $(PNR_DIR)/seal/sealring.gds: $(PNR_DIR)/floorplan/floorplan.mk
 BRX_DIE = $(shell sed -n 's/^export DIE_AREA = //p' $(PNR_DIR)/floorplan/floorplan.mk 2>/dev/null)
 
 # metal fill, final timing and the GDS with its seal ring; the kit's filler then adds the
-# Activ and GatPoly fill and the metal fill that the router's rules leave out (about 25 minutes)
+# Activ and GatPoly fill and the metal fill that the router's rules leave out (about 25 minutes).
+# Its top-metal fill is left out, because it keeps no space to the router's top-metal fill, and
+# the layout's own fill then brings each core tile's Metal2 to Metal5 up to 35%
 pnr-final: pnr-floorplan-data $(PNR_DIR)/seal/sealring.gds
 	$(PNR_FLOW) USE_FILL=1 SEAL_GDS=$(PNR_DIR)/seal/sealring.gds finish
 	cd $(PNR_DIR) && PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
 	  klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py \
-	  -rd output_file=$(PNR_RESULTS)/6_final_filled.gds $(PNR_RESULTS)/6_final.gds > $(PNR_LOGS)/filler.log 2>&1 \
-	  || { tail -20 $(PNR_LOGS)/filler.log; exit 1; }
+	  -rd no_topmetal -rd output_file=$(PNR_RESULTS)/6_final_kit_fill.gds $(PNR_RESULTS)/6_final.gds \
+	  > $(PNR_LOGS)/filler.log 2>&1 || { tail -20 $(PNR_LOGS)/filler.log; exit 1; }
+	python3 flow/metal_fill.py --gds $(PNR_RESULTS)/6_final_kit_fill.gds \
+	  --floorplan $(PNR_DIR)/floorplan/floorplan.json --out $(PNR_RESULTS)/6_final_filled.gds \
+	  > $(PNR_LOGS)/metal_fill.log 2>&1 || { tail -20 $(PNR_LOGS)/metal_fill.log; exit 1; }
+	cat $(PNR_LOGS)/metal_fill.log
 	cd $(PNR_DIR) && QT_QPA_PLATFORM=offscreen BRX_DEF=$(PNR_RESULTS)/6_final.def BRX_LEFS="$(PNR_PICTURE_LEFS)" \
 	  BRX_IMAGE=$(abspath doc/layout.png) BRX_IMAGE_WIDTH=1000 \
 	  openroad -exit $(abspath flow/picture_routed.tcl) > $(PNR_LOGS)/picture_routed.log 2>&1 \
