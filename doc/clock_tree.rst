@@ -92,12 +92,15 @@ clocks, so each macro port is clocked 0.2 to 0.4 ns before its read
 registers. A read register is a flop whose data input the macro's
 ``X_DOUT`` reaches through buffers only. The read registers of a port that
 share a leaf net get a clock cell of their own (``clk_lead_MACRO_PORT_N``),
-from ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``, ``sd2`` and ``sd3``,
-whichever puts the group's worst register nearest a lead of 0.3 ns, or none.
+from ``sg13g2_buf_4``, ``sg13g2_buf_2``, ``sg13g2_buf_1``,
+``sg13g2_dlygate4sd1_1``, ``sd2`` and ``sd3``, whichever puts the group's
+worst register nearest a lead of 0.3 ns. Every group gets one, even where
+its leaf alone is near 0.3 ns after the tree, because the routed wires move
+the lead by up to 0.2 ns and only the lead cells are chosen again later.
 The choice is made at the slow corner after the tree and made again on the
-extracted routes, where ``sg13g2_buf_2`` and ``sg13g2_buf_4`` are tried too
-and the aim is 0.29 ns, because the metal fill added after routing delays
-the read registers' clocks by up to 10 ps. At the fast corner the same cells
+extracted routes with the group's worst register aimed at 0.29 ns, because
+the metal fill added after routing delays the read registers' clocks by up
+to 10 ps. At the fast corner the same cells
 give 0.1 to 0.2 ns, where the read path has ample slack.
 
 Timing repair

@@ -93,10 +93,16 @@ foreach region [dict keys $taps] {
     [mean_arrival [dict get $taps $region]] $latest]
 }
 
-# lead cells against their macro's clock pin, aimed 10 ps under the middle of the window,
-# since the metal fill added after routing delays the read registers by up to that much
-proc lead_mean { loads macro_pin } {
-  return [expr {[mean_arrival $loads] - [late_arrival $macro_pin]}]
+# lead cells against their macro's clock pin: the register of the group furthest from 10 ps
+# under the middle of the window, since the metal fill added after routing delays the read
+# registers by up to that much
+proc lead_deviation { loads macro_pin } {
+  set macro_arrival [late_arrival $macro_pin]
+  set deviation 0.0
+  foreach load $loads {
+    set deviation [expr {max($deviation, abs([late_arrival $load] - $macro_arrival - 0.29))}]
+  }
+  return $deviation
 }
 set lead_masters {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 foreach inst [$block getInsts] {
@@ -132,7 +138,7 @@ foreach inst [$block getInsts] {
     continue
   }
   $inst setDoNotTouch 0
-  if { [best_master $inst $lead_masters [list lead_mean $loads [$macro findITerm ${port}_CLK]] 0.29] } {
+  if { [best_master $inst $lead_masters [list lead_deviation $loads [$macro findITerm ${port}_CLK]] 0.0] } {
     lappend changed $inst
   }
   $inst setDoNotTouch 1

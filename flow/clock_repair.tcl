@@ -152,8 +152,10 @@ foreach region [dict keys $taps] {
 
 # macro clock lead: the read registers of each macro port get a clock cell of their own,
 # chosen so that they are clocked 0.2 to 0.4 ns after the macro, since the read path
-# has only 0.6 ns with ideal clocks
-set lead_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# has only 0.6 ns with ideal clocks. Every group gets one, even where its leaf alone is
+# near 0.3 ns here, because the routed wires move the lead by up to 0.2 ns and only
+# the lead cells are chosen again after routing.
+set lead_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -177,7 +179,7 @@ foreach inst [$block getInsts] {
     foreach net_name [dict keys $groups] {
       set loads [dict get $groups $net_name]
       set best ""
-      set best_error [lead_error $loads $macro_arrival]
+      set best_error 1e9
       foreach master $lead_cells {
         set cell [add_clock_cell $master $loads lead_probe]
         detailed_placement

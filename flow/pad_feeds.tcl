@@ -33,6 +33,19 @@ proc net_boxes { net layer_name } {
   return $boxes
 }
 
+# TopMetal2 wider than 30 um needs slits, so a feed as wide as the plate is drawn as three
+# strips with 5 um gaps between them
+proc feed_strips { x0 x1 } {
+  set gap 5000
+  set width [expr {(($x1 - $x0) - 2 * $gap) / 3}]
+  set strips {}
+  for { set index 0 } { $index < 3 } { incr index } {
+    set left [expr {$x0 + $index * ($width + $gap)}]
+    lappend strips [list $left [expr {$index == 2 ? $x1 : $left + $width}]]
+  }
+  return $strips
+}
+
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 set vdd_wire [odb::dbSWire_create $vdd ROUTED]
@@ -61,10 +74,14 @@ foreach inst [$block getInsts] {
         continue
       }
       if { $south && $ry0 > $y1 && $ry0 - $y1 < 60000 } {
-        odb::dbSBox_create $vdd_wire $topmetal2 $x0 $y0 $x1 $ry1 STRIPE
+        foreach strip [feed_strips $x0 $x1] {
+          odb::dbSBox_create $vdd_wire $topmetal2 [lindex $strip 0] $y0 [lindex $strip 1] $ry1 STRIPE
+        }
         incr feeds
       } elseif { !$south && $ry1 < $y0 && $y0 - $ry1 < 60000 } {
-        odb::dbSBox_create $vdd_wire $topmetal2 $x0 $ry0 $x1 $y1 STRIPE
+        foreach strip [feed_strips $x0 $x1] {
+          odb::dbSBox_create $vdd_wire $topmetal2 [lindex $strip 0] $ry0 [lindex $strip 1] $y1 STRIPE
+        }
         incr feeds
       }
     }
