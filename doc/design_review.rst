@@ -155,6 +155,18 @@ must show the fix.
        the equalizer's setup unit and its lag budget and wait for their own
        review. The testbench reports the decision errors of the carrier run
        against the transmitted symbols (175 of 200 at order 8).
+       A second model study presets the filters from the canceller's taps
+       instead: the feedforward filter starts as the first four terms of the
+       prediction-error filter's inverse, scaled by the preamble gain, and
+       six decision-feedback taps start from the remaining postcursors and
+       the pulse's values at 0.5 and 1.5 symbols, formed by shift and add
+       from the decided levels and trained by LMS. The model then makes 0
+       of 200 errors in the carrier run at orders 8, 10 and 12, and no bench
+       run gets worse (839 errors in all runs, against 2,515). Its cost is
+       estimated at about 4,200 cells (equalizer 3,500, solver 650), more
+       than the room below the 64,000-cell ceiling once the estimates'
+       usual growth at synthesis is counted, so the change and its
+       reduced forms wait for their own review.
      - Testbench run with a strong carrier, decisions against transmitted
        symbols.
    * - S2
