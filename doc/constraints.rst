@@ -279,8 +279,13 @@ tester ignores ``scan_out``. In func and bist the chains still cross from
 ``clk_smp`` flip-flops at their heads and behind the lockup latches, which
 timed against ``clk_core`` gives edges a few nanoseconds apart. Those modes
 therefore bound the paths from ``scan_in``, to ``scan_out`` and from the
-lockup latches by one core period with ``set_max_delay
--ignore_clock_latency``, as every other crossing. The scan data pins are
+lockup latches by one core period with ``set_max_delay``. The bounds to
+``scan_out`` and from the latches have ``-ignore_clock_latency``, as every
+other crossing. The bound from ``scan_in`` keeps the capture clock's
+insertion delay, because the tester's input delay is referred to the
+``clk_core`` edge at its pad, as in shift mode, and the hold of those paths
+at the slow corner builds on that delay: without it the bound would ask for
+less delay than their hold repair had to add. The scan data pins are
 deselected there, and the equivalence proof of the placed netlist with
 ``scan_en`` held at 0 and the scan outputs taken off shows that the paths
 carry no function. Shift mode times them against its 50 ns clocks.
