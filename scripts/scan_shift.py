@@ -11,10 +11,11 @@ MEASURED = re.compile(r"^SCAN chain (\d+) length (\d+),")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 LOCKUP = re.compile(r"^sg13g2_dll")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
+INVERTER = re.compile(r"^sg13g2_inv_")
 OUTPUT_PAD = re.compile(r"^sg13g2_IOPadOut")
 
 # the pin through which each kind of cell continues a chain
-CHAIN_INPUT = [(SCAN_FLOP, "SCD"), (LOCKUP, "D"), (BUFFER, "A"), (OUTPUT_PAD, "c2p")]
+CHAIN_INPUT = [(SCAN_FLOP, "SCD"), (LOCKUP, "D"), (BUFFER, "A"), (INVERTER, "A"), (OUTPUT_PAD, "c2p")]
 
 
 def plain(name):
@@ -38,12 +39,14 @@ def read_netlist(path):
     return cells, loads
 
 
+# timing repair may carry a link through a pair of inverters, so each stage comes with
+# the number of inversions on its way
 def next_stage(cells, loads, net):
     found = []
-    pending = [net]
+    pending = [(net, 0)]
     seen = set()
     while pending:
-        current = pending.pop()
+        current, inversions = pending.pop()
         if current in seen:
             continue
         seen.add(current)
@@ -51,9 +54,12 @@ def next_stage(cells, loads, net):
             cell, pins = cells[name]
             if BUFFER.match(cell):
                 if pins.get("X"):
-                    pending.append(pins["X"])
+                    pending.append((pins["X"], inversions))
+            elif INVERTER.match(cell):
+                if pins.get("Y"):
+                    pending.append((pins["Y"], inversions + 1))
             elif not OUTPUT_PAD.match(cell) or name.startswith("u_pad_scan_out_"):
-                found.append(name)
+                found.append((name, inversions))
     return found
 
 
@@ -67,8 +73,11 @@ def trace(cells, loads, chain):
     while True:
         stages = next_stage(cells, loads, net)
         if len(stages) != 1:
-            raise ValueError(f"chain {chain} after {len(flops)} flops: net {net} reaches {len(stages)} chain inputs {stages[:4]}")
-        name = stages[0]
+            names = [name for name, _ in stages]
+            raise ValueError(f"chain {chain} after {len(flops)} flops: net {net} reaches {len(stages)} chain inputs {names[:4]}")
+        name, inversions = stages[0]
+        if inversions % 2:
+            raise ValueError(f"chain {chain} after {len(flops)} flops: net {net} reaches {name} inverted")
         cell, pins = cells[name]
         if OUTPUT_PAD.match(cell):
             if name != f"u_pad_scan_out_{chain}":
