@@ -34,10 +34,10 @@ proc net_boxes { net layer_name } {
 }
 
 # TopMetal2 wider than 30 um needs slits, so a feed as wide as the plate is drawn as three
-# strips with 5 um gaps between them
+# strips with 5 um gaps between them, their edges on the 10 nm grid
 proc feed_strips { x0 x1 } {
   set gap 5000
-  set width [expr {(($x1 - $x0) - 2 * $gap) / 3}]
+  set width [expr {(($x1 - $x0) - 2 * $gap) / 30 * 10}]
   set strips {}
   for { set index 0 } { $index < 3 } { incr index } {
     set left [expr {$x0 + $index * ($width + $gap)}]

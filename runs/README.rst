@@ -100,3 +100,11 @@ routing, and DRC the markers that detailed routing leaves.
      - as final1
      - 0 router markers; DRC density, slit and fill rules open
      - die 6.452 mm2, core 3.236 mm2, cells 1.125 mm2
+   * - :doc:`signoff3`
+     - whole sign-off on the rebuilt layout, with the core's own metal fill
+     - +0.590 ns (every mode and corner)
+     - 0
+     - +0.050 ns
+     - 0
+     - 0 router markers; DRC off-grid feed edges (32), antenna one net
+     - die 6.452 mm2, core 3.236 mm2, cells 1.124 mm2

@@ -13,17 +13,18 @@ predictor order 8.
 ![routed layout](doc/layout.png)
 
 The design is **not signed off**. It is routed to a filled GDS with its seal
-ring, and the whole sign-off ([runs/signoff2](runs/signoff2.rst)) leaves these
-items open: a strong carrier at band centre defeats the equalizer, the kit's
-density and TopMetal2 slit rules fail in the GDS, and sign-off counts the bond
-pads as signal wiring above Metal5. Timing in every mode and corner, static
-drop, equivalence, gate-level simulation (BIST on the final netlist among
-it), LVS, coverage and mutants pass.
+ring, and the whole sign-off ([runs/signoff3](runs/signoff3.rst)) leaves these
+items open: a strong carrier at band centre defeats the equalizer, 32 edges of
+the TopMetal2 pad feeds lie off the 5 nm grid (fixed in the scripts, not yet
+rebuilt), one net exceeds the antenna ratio (205 against 200), and sign-off
+counts the bond pads as signal wiring above Metal5. Timing in every mode and
+corner, static drop, metal density, equivalence, gate-level simulation (BIST
+on the final netlist among it), LVS, coverage and mutants pass.
 
 ## Targets and results
 
-Figures are from commit `c628ef1` (the layout was built at `82c878a`) and the run named in each row:
-`bench` is the bench under sign-off, `signoff2` the whole sign-off on the
+Figures are from commit `bbabc19` (the layout was built at `50895b7`) and the run named in each row:
+`bench` is the bench under sign-off, `signoff3` the whole sign-off on the
 layout of `make pnr-final PNR_RUN=final`, and `flow` that layout's own
 reports with the project's scripts ([runs/final1](runs/final1.rst)).
 
@@ -33,21 +34,21 @@ reports with the project's scripts ([runs/final1](runs/final1.rst)).
 | Solver, idle | 1,000 cycles or less from the strobe | 470 | bench `solver` |
 | Solver, two strobes together | 2,457 cycles (20 us) or less | 865 | bench `solver` |
 | Decisions under a strong carrier | all correct | 175 of 200 wrong (open) | bench `carrier` |
-| Static drop, worst rail, 1.25 times the virus power | 2% (1.6% at 1x) | 0.13% (1.28 mV at 1x, VSS) | signoff2 `ir`, 46.7 mW workload |
-| Clock buffers and gates, 1.25 times | 1.5% | 0.13%, worst of 1,634 clock cells | `make signoff-ir` |
+| Static drop, worst rail, 1.25 times the virus power | 2% (1.6% at 1x) | 0.13% (1.27 mV at 1x, VSS) | signoff3 `ir`, 46.7 mW workload |
+| Clock buffers and gates, 1.25 times | 1.5% | 0.13%, worst of 1,644 clock cells | `make signoff-ir` |
 | Insertion delay from the pad | 3.5 ns | 2.27 ns | flow, `scripts/clock_report.py` |
 | Skew over all clk_core sinks, macro pins included | 0.6 ns | 0.50 ns (sign-off's own figure reads 0.68 ns) | flow, `scripts/clock_report.py` |
-| Macro clock lead over read registers | 0.2 to 0.4 ns | 0.12 to 0.36 ns; 16 registers under 0.2 ns (open) | flow |
-| Setup and hold, every mode and corner | no negative slack | +0.272 ns setup, +0.049 ns hold | signoff2 `slack` after the scan bounds |
+| Macro clock lead over read registers | 0.2 to 0.4 ns | within 0.2 to 0.4 ns for every read register | flow |
+| Setup and hold, every mode and corner | no negative slack | +0.590 ns setup, +0.050 ns hold | signoff3 `slack` |
 | Decision feedback subtract-and-slice | one cycle | one cycle in the RTL | equalizer chapter |
 | Cells | about 32,000 (ceiling 64,000) | 57,513 logic, 60,429 all, order 8 | [runs/synth1](runs/synth1.rst) |
 | Utilization | 52% at synthesis | 51.9% at synthesis | CI placement |
 | Placement density | channel 60%, bands 50% | channel 59.1%, north 48.0%, south 11.5% | CI placement |
 | Equivalence, placed and final netlists | proved | equivalent | `make ci-equiv`, signoff2 `equiv` |
 | Coverage, mutants | 90% lines and branches; the tool's bars | 98.4%, 97.3%; 27 of 30 and 18 of 20 | signoff1, signoff2 |
-| LVS | clean | clean, 25 of 25 | signoff2 |
-| DRC | clean | fails: density windows, TopMetal2 slits and fill spacing (open) | signoff2 |
-| Gate-level runs, BIST on the final netlist | pass | 24 of 24 | signoff2 `gatesim` |
+| LVS | clean | clean, 25 of 25 | signoff3 |
+| DRC | clean | fails: 32 off-grid TopMetal2 feed edges (open); density, slit and fill rules pass | signoff3 |
+| Gate-level runs, BIST on the final netlist | pass | 24 of 24 | signoff3 `gatesim` |
 
 ## What is closed and what is open
 
@@ -66,10 +67,11 @@ Open, each listed in `signoff/pending` or in the run records:
 - No order in the accepted range reaches the planned 32,000 cells. The order
   is 8, the nearest, the planned size is corrected to about 58,000 logic
   cells, and the die is 2.54 mm square.
-- The GDS fails the kit's windowed metal density rules over the core and its
-  TopMetal2 slit rule at four places.
-- Sixteen read registers lead their macro's clock by less than the planned
-  0.2 ns at the slow corner, though their paths meet timing.
+- The GDS has 32 TopMetal2 edges off the 5 nm grid at the north and south
+  VDD pad feeds; the feed script now rounds them, and the next layout must
+  show it. One net into `u_bb1` breaks the antenna ratio (205 against 200).
+- The four-state simulation of the final netlist finds `scan_out[1]`
+  unknown, because chain 1 ends on a flop without reset.
 - Sign-off's top-layer check counts the 62 bond pads as signal wiring on
   TopMetal2; the project's own layer check shows no signal wire above Metal5.
 - The RTL is not frozen, because the fix of S1 changes the equalizer.
