@@ -173,3 +173,13 @@ global_route -end_incremental
 if { [dict size $touched] } {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_clock.rpt -verbose 1
 }
+
+# Antenna margin. Sign-off's antenna check adds an SRAM pin's own Metal2 area into the
+# cumulative ratio, which the router's check leaves out: one address net of a burst buffer
+# read 205 there against 181 here. Nets are repaired to 15% below the limit, so that both
+# checks pass, and routed again where a diode or a layer jump was added.
+set antenna_before [check_antennas]
+repair_antennas sg13g2_antennanp -ratio_margin 15
+global_connect
+utl::info FLW 974 "antenna repair at a 15% margin, router's check $antenna_before violations before it"
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_antenna.rpt -verbose 1

@@ -70,6 +70,24 @@ proc first_stage { inst } {
   return 0
 }
 
+# a flop whose reset pin is driven by logic, not held high by a tie, has a known value after reset
+proc has_reset { inst } {
+  set iterm [$inst findITerm RESET_B]
+  if { $iterm == "NULL" } {
+    return 0
+  }
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if { [$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc pin_net { inst pin name } {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -140,12 +158,17 @@ set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 for { set chain 0 } { $chain < 2 } { incr chain } {
   set flops [lindex $chains $chain]
 
-  # no chain ends on a synchronizer's first stage
+  # each chain ends on a flop with a reset, so that its scan output is known
+  # after reset in functional mode, and never on a synchronizer's first stage
   set last [expr {[llength $flops] - 1}]
   for { set index $last } { $index > 0 } { incr index -1 } {
-    if { ![first_stage [lindex $flops $index 0]] } {
+    set inst [lindex $flops $index 0]
+    if { ![first_stage $inst] && [has_reset $inst] } {
       break
     }
+  }
+  if { $index == 0 } {
+    utl::error FLW 935 "chain $chain has no flop with a reset that is not a synchronizer's first stage"
   }
   if { $index != $last } {
     set flops [concat [lrange $flops 0 [expr {$index - 1}]] [lrange $flops [expr {$index + 1}] end] \
