@@ -165,8 +165,19 @@ must show the fix.
        run gets worse (839 errors in all runs, against 2,515). Its cost is
        estimated at about 4,200 cells (equalizer 3,500, solver 650), more
        than the room below the 64,000-cell ceiling once the estimates'
-       usual growth at synthesis is counted, so the change and its
-       reduced forms wait for their own review.
+       usual growth at synthesis is counted (60,452 cells at synthesis,
+       3,548 below the ceiling, against about 7,000 for the change at the
+       growth of 1.7 times that the units showed). Its reduced forms either
+       remain over the ceiling (frozen decision feedback, about 3,100
+       cells estimated) or drop the noise-predictive feedback that the
+       specification requires. Three designs have been tried: the planned
+       structure in the RTL (175 of 200 wrong), and two in the model that
+       decode the carrier run, the least-squares filters (which need a
+       solve of 14 complex taps over the preamble, a second solver that
+       the plan does not have) and the preset filters (over the cell
+       ceiling). The RTL is frozen with the goal open at 175 of 200; a
+       change after the freeze comes as an ECO with its own sign-off
+       configuration.
      - Testbench run with a strong carrier, decisions against transmitted
        symbols.
    * - S2

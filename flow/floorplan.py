@@ -20,9 +20,11 @@ SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 MANUFACTURING_GRID = 0.005
 
-# the core is sized for this utilization (cells and macros) until the outline is frozen
+# the core was sized for this utilization (cells and macros over the core) until the
+# RTL freeze; the outline is now frozen: a core side of 1798.5 um gives the core of
+# 1798.56 x 1799.28 um and the die of 2,540 um that 52% gave for the frozen design
 UTILIZATION = 0.52
-FROZEN_CORE_SIDE = None
+FROZEN_CORE_SIDE = 1798.5
 
 # density targets before the clock tree
 CHANNEL_DENSITY = 0.60

@@ -1,6 +1,10 @@
 Runs
 ====
 
+The RTL is frozen, and with it the outline (die 2,540 um square,
+6,451,600 um2): see :doc:`freeze`. Every run from signoff3 on is of the
+frozen RTL.
+
 Layout runs of ``brx_chip`` on the synthesized netlist. Setup slack is at
 the slow corner and hold at the fast corner, in the functional mode of
 sign-off, with estimated wires before routing and extracted parasitics after

@@ -196,3 +196,11 @@ sources.VSS = [["TopMetal1", 990.6, 320.0], ["TopMetal1", 1950.6, 320.0], ["TopM
 [[goal]]
 figure = "bench_transmitted_symbol_errors"
 max = 0
+
+# the outline, fixed at RTL freeze: a square die of 2,540 um, sized so that the
+# frozen design's cells and macros fill 52% of the core (specification,
+# Floorplan); it stays fixed from here on
+[[goal]]
+figure = "die_area_um2"
+min = 6451600
+max = 6451600

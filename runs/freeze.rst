@@ -1,0 +1,51 @@
+RTL freeze
+==========
+
+The RTL of ``brx_chip`` is frozen at the content of ``rtl/`` in commit
+60b35bf (predictor order 8), which no later commit changes. From the freeze
+on, a change of the RTL or of its tests comes as an ECO: a patch that make
+applies to a copy, a script on the routed database, and a sign-off
+configuration of its own with the same limits and a ``[frozen]`` table.
+
+Outline
+-------
+
+The outline is set from the frozen design at 52% utilization (standard
+cells, counting every flip-flop as its scan twin, and macros over the core),
+square, with the pad ring, and now stays fixed. ``flow/floorplan.py`` holds
+its core side (1,798.5 um) and fails where a netlist no longer fits the
+density targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Die
+     - 2,540 x 2,540 um, 6,451,600 um2
+     - ``flow/floorplan.py`` on the synthesized netlist, and sign-off's
+       ``die_area_um2`` (signoff3)
+   * - Core
+     - 1,798.56 x 1,799.28 um, 3,236,113 um2
+     - the same
+   * - Utilization at synthesis
+     - 51.96%
+     - ``flow/floorplan.py`` (``floorplan.json``), synthesis of the frozen
+       RTL
+   * - Cells at synthesis
+     - 57,513 logic cells, 60,452 in all, 8,216 registers
+     - :doc:`synth1` and the synthesis of the frozen RTL
+
+Sign-off holds the die area as a goal (``die_area_um2``, 6,451,600 um2
+exactly) in ``signoff/brx_chip.toml``.
+
+What the freeze leaves open
+---------------------------
+
+The goal on decisions under a strong carrier (design review S1) is missed
+at 175 of 200 and stays listed in ``signoff/pending``. The structure that
+meets it in the model, filters preset from the canceller's taps, is
+estimated above the 64,000-cell ceiling, and its reduced forms either stay
+above it or drop the noise-predictive feedback that the specification
+requires. Five mutants survive, with reasons in the verification plan.
