@@ -176,10 +176,12 @@ if { [dict size $touched] } {
 
 # Antenna margin. Sign-off's antenna check adds an SRAM pin's own Metal2 area into the
 # cumulative ratio, which the router's check leaves out: one address net of a burst buffer
-# read 205 there against 181 here. Nets are repaired to 15% below the limit, so that both
-# checks pass, and routed again where a diode or a layer jump was added.
+# read 205 there against 181 here, one of a filter set 216 against 168. The largest such
+# term of any SRAM input is 82 (ADDR[7] of the two-port macros, 16.4 um2 of Metal2 over a
+# gate area of 0.20 um2), so nets are repaired to 45% below the limit (a ratio of 110 here),
+# and routed again where a diode or a layer jump was added.
 set antenna_before [check_antennas]
-repair_antennas sg13g2_antennanp -ratio_margin 15
+repair_antennas sg13g2_antennanp -ratio_margin 45
 global_connect
-utl::info FLW 974 "antenna repair at a 15% margin, router's check $antenna_before violations before it"
+utl::info FLW 974 "antenna repair at a 45% margin, router's check $antenna_before violations before it"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_antenna.rpt -verbose 1
