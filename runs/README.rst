@@ -112,3 +112,11 @@ routing, and DRC the markers that detailed routing leaves.
      - 0
      - 0 router markers; DRC off-grid feed edges (32), antenna one net
      - die 6.452 mm2, core 3.236 mm2, cells 1.124 mm2
+   * - :doc:`signoff4`
+     - whole sign-off of the frozen RTL, rebuilt from an empty folder
+     - +0.335 ns (every mode and corner)
+     - 0
+     - +0.013 ns
+     - 398 edges over the reserved capacity, none short of tracks
+     - 0 router markers; DRC clean
+     - die 6.452 mm2, core 3.236 mm2, cells 1.126 mm2, utilization 55.5%

@@ -12,21 +12,23 @@ predictor order 8.
 
 ![routed layout](doc/layout.png)
 
-The design is **not signed off**. It is routed to a filled GDS with its seal
-ring, and the whole sign-off ([runs/signoff3](runs/signoff3.rst)) leaves these
-items open: a strong carrier at band centre defeats the equalizer, 32 edges of
-the TopMetal2 pad feeds lie off the 5 nm grid (fixed in the scripts, not yet
-rebuilt), one net exceeds the antenna ratio (205 against 200), and sign-off
-counts the bond pads as signal wiring above Metal5. Timing in every mode and
-corner, static drop, metal density, equivalence, gate-level simulation (BIST
-on the final netlist among it), LVS, coverage and mutants pass.
+The design is **not signed off**. The RTL is frozen ([runs/freeze](runs/freeze.rst)),
+with the die fixed at 2,540 um square (6,451,600 um2). It is routed to a
+filled GDS with its seal ring, and the whole sign-off
+([runs/signoff4](runs/signoff4.rst)) gives SIGNOFF OPEN: every check passes
+(timing in every mode and corner, static drop, DRC with density rules, LVS,
+antennas, equivalence, gate-level simulation with BIST on the final netlist,
+coverage and mutants) except two items listed in `signoff/pending`: a strong
+carrier at band centre defeats the equalizer, and sign-off counts the bond
+pads as signal wiring above Metal5.
 
 ## Targets and results
 
-Figures are from commit `bbabc19` (the layout was built at `50895b7`) and the run named in each row:
-`bench` is the bench under sign-off, `signoff3` the whole sign-off on the
-layout of `make pnr-final PNR_RUN=final`, and `flow` that layout's own
-reports with the project's scripts ([runs/final1](runs/final1.rst)).
+Figures are from the run named in each row: `bench` is the bench under
+sign-off, `signoff4` the whole sign-off (configuration of commit `9be3dd2`)
+on the layout that `make synth` and `make pnr-final PNR_RUN=final` built
+from an empty folder with the flow of commit `674dca3`, and `own` the
+project's scripts on that layout (`make -k signoff-scripts`).
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
@@ -34,48 +36,52 @@ reports with the project's scripts ([runs/final1](runs/final1.rst)).
 | Solver, idle | 1,000 cycles or less from the strobe | 470 | bench `solver` |
 | Solver, two strobes together | 2,457 cycles (20 us) or less | 865 | bench `solver` |
 | Decisions under a strong carrier | all correct | 175 of 200 wrong (open) | bench `carrier` |
-| Static drop, worst rail, 1.25 times the virus power | 2% (1.6% at 1x) | 0.13% (1.27 mV at 1x, VSS) | signoff3 `ir`, 46.7 mW workload |
-| Clock buffers and gates, 1.25 times | 1.5% | 0.13%, worst of 1,644 clock cells | `make signoff-ir` |
-| Insertion delay from the pad | 3.5 ns | 2.27 ns | flow, `scripts/clock_report.py` |
-| Skew over all clk_core sinks, macro pins included | 0.6 ns | 0.50 ns (sign-off's own figure reads 0.68 ns) | flow, `scripts/clock_report.py` |
-| Macro clock lead over read registers | 0.2 to 0.4 ns | within 0.2 to 0.4 ns for every read register | flow |
-| Setup and hold, every mode and corner | no negative slack | +0.590 ns setup, +0.050 ns hold | signoff3 `slack` |
+| Static drop, worst rail, 1.25 times the virus power | 2% (1.6% at 1x) | 0.13% (1.28 mV, 0.11% at 1x, VSS); VDD 0.12% | signoff4 `ir` (46.6 mW workload), own drop report |
+| Clock buffers and gates, 1.25 times | 1.5% | 0.13%, worst of 1,755 clock cells | own drop report |
+| Insertion delay from the pad | 3.5 ns | 2.30 ns | own clock report (slow) |
+| Skew over all clk_core sinks, macro pins included | 0.6 ns | 0.46 ns (sign-off's own figure reads 0.68 ns) | own clock report (slow) |
+| Macro clock lead over read registers | 0.2 to 0.4 ns | 0.27 to 0.39 ns for every read register | own clock report (slow) |
+| Setup and hold, every mode and corner | no negative slack | +0.335 ns setup, +0.013 ns hold | signoff4 `slack` |
 | Decision feedback subtract-and-slice | one cycle | one cycle in the RTL | equalizer chapter |
-| Cells | about 32,000 (ceiling 64,000) | 57,513 logic, 60,429 all, order 8 | [runs/synth1](runs/synth1.rst) |
-| Utilization | 52% at synthesis | 51.9% at synthesis | CI placement |
-| Placement density | channel 60%, bands 50% | channel 59.1%, north 48.0%, south 11.5% | CI placement |
-| Equivalence, placed and final netlists | proved | equivalent | `make ci-equiv`, signoff2 `equiv` |
-| Coverage, mutants | 90% lines and branches; the tool's bars | 98.4%, 97.3%; 27 of 30 and 18 of 20 | signoff1, signoff2 |
-| LVS | clean | clean, 25 of 25 | signoff3 |
-| DRC | clean | fails: 32 off-grid TopMetal2 feed edges (open); density, slit and fill rules pass | signoff3 |
-| Gate-level runs, BIST on the final netlist | pass | 24 of 24 | signoff3 `gatesim` |
+| Cells | about 32,000 (ceiling 64,000) | 57,513 logic, 60,429 all at synthesis, order 8; 70,704 placed | signoff4 `size` |
+| Utilization at freeze | 52% | 51.96% at synthesis (55.5% after layout) | [runs/freeze](runs/freeze.rst), signoff4 |
+| Die | fixed at freeze | 2,540 x 2,540 um, 6,451,600 um2 | signoff4 `goals` |
+| Placement density | channel 60%, bands 50% | channel 58.8%, north 48.0%, south 11.5% | detailed placement of the final layout (`brx_placement.rpt`) |
+| Routing | Metal1 to Metal5 for signals | 0 router violations; no signal wire above Metal5 | signoff4 `routing`, own layer check |
+| Equivalence, final netlist | proved | equivalent | signoff4 `equiv` |
+| Coverage, mutants | 90% lines and branches; the tool's bars | 98.4%, 97.3%; 93.3% of mutants, 90.0% in control logic | signoff4 |
+| LVS | clean | clean, 25 of 25 | signoff4 |
+| DRC | clean | clean, density rules on | signoff4 |
+| Antennas | none | none | signoff4 |
+| Gate-level runs, BIST on the final netlist | pass | 24 of 24 | signoff4 `gatesim` |
+| Four-state run, scan shift | no unknown control output; every chain shifts | pass; 2 chains of 4,108 flops | own scripts |
 
 ## What is closed and what is open
 
 Closed: the specification and interface description, the bit-exact model,
-the RTL of every unit at full size, the self-checking testbench (twelve runs,
-all bit-exact with the model), coverage and mutants, constraints for the
-three modes, synthesis, the floorplan, pad ring, power grid, scan insertion,
-the designed clock trunk, routing, and equivalence of the placed and final
-netlists.
+the RTL of every unit at full size, now frozen, the self-checking testbench
+(twelve runs, all bit-exact with the model), coverage and mutants,
+constraints for the three modes, synthesis, the floorplan with its frozen
+outline, pad ring, power grid, scan insertion, the designed clock trunk,
+routing, antenna repair, fill, GDS, DRC, LVS, equivalence, static drop, and
+the hand-off views.
 
 Open, each listed in `signoff/pending` or in the run records:
 
 - Under a strong carrier at band centre, 64-QAM decisions are wrong (design
-  review S1). Decision feedback spanning the canceller's response, started
-  from a least-squares solve over the preamble, is needed.
+  review S1, 175 of 200). Three designs were tried; the one that decodes the
+  run in the model is estimated above the 64,000-cell ceiling, so the RTL is
+  frozen with the goal open, and a fix would come as an ECO.
 - No order in the accepted range reaches the planned 32,000 cells. The order
-  is 8, the nearest, the planned size is corrected to about 58,000 logic
-  cells, and the die is 2.54 mm square.
-- The GDS has 32 TopMetal2 edges off the 5 nm grid at the north and south
-  VDD pad feeds; the feed script now rounds them, and the next layout must
-  show it. One net into `u_bb1` breaks the antenna ratio (205 against 200).
-- The four-state simulation of the final netlist finds `scan_out[1]`
-  unknown, because chain 1 ends on a flop without reset.
-- Sign-off's top-layer check counts the 62 bond pads as signal wiring on
-  TopMetal2; the project's own layer check shows no signal wire above Metal5.
-- The RTL is not frozen, because the fix of S1 changes the equalizer.
+  is 8, the nearest, and the planned size is corrected to about 58,000 logic
+  cells.
+- Sign-off's top-layer check counts the 62 bond pads (the ports, on
+  TopMetal2) as signal wiring above Metal5 (a `tool:` row, retried on
+  signoff 1.6d); the project's own layer check shows no signal wire above
+  Metal5.
 - Five mutants survive, with reasons in the verification plan.
+- Hold at the fast corner has 13 ps at the worst end, into the
+  autocorrelation RAM.
 
 ## Using the repository
 
