@@ -82,6 +82,12 @@ Open, each listed in `signoff/pending` or in the run records:
 - Five mutants survive, with reasons in the verification plan.
 - Hold at the fast corner has 13 ps at the worst end, into the
   autocorrelation RAM.
+- The skew target is met by the project's clock report at 0.46 ns, without
+  derates (registers spread by 0.29 ns, macro clock pins 0.2 to 0.4 ns
+  ahead by design). Sign-off's `clock_skew_ns` figure reads 0.68 ns, about
+  what the 5% derate on late and early arrivals would give
+  (2.304 x 1.05 - 1.845 x 0.95 = 0.66 ns); this reading of the figure is an
+  estimate. Should the target be meant with derates, it is missed.
 
 ## Using the repository
 
