@@ -6,7 +6,7 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_RESULTS = build/flow/$(HANDOFF_RUN)/results/ihp-sg13g2/brx_chip/base
 HANDOFF_PLAN = build/flow/$(HANDOFF_RUN)/floorplan/floorplan.json
 HANDOFF_ODB = $(HANDOFF_RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(HANDOFF_RESULTS)/6_final.gds
+HANDOFF_GDS ?= $(HANDOFF_RESULTS)/6_final_filled.gds
 HANDOFF_SPEF = $(HANDOFF_RESULTS)/6_final.spef
 
 # the kit's views at each corner; pads and SRAMs are characterized at their own supply and temperature
@@ -28,14 +28,15 @@ handoff_libs = $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
   $(foreach macro,$(HANDOFF_MACROS),$(HANDOFF_KIT)/sg13g2_sram/lib/$(macro)_$(HANDOFF_SRAM_$(1)).lib)
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,brx_chip.gds brx_chip.lef brx_chip.v brx_chip.sdc \
-  brx_chip_nominal.spef pinout.rst $(foreach corner,$(HANDOFF_CORNERS),brx_chip_$(corner).lib))
+  brx_chip_nominal.spef pinout.rst brx_chip_workload.saif $(foreach corner,$(HANDOFF_CORNERS),brx_chip_$(corner).lib))
 
 .PHONY: handoff-views pinout
 
 handoff-views: $(HANDOFF_DIR)/manifest.sha256
 	python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --plan $(HANDOFF_PLAN) \
 	  --corners $(HANDOFF_CORNERS) --spef nominal --run-sdc $(HANDOFF_RESULTS)/1_2_yosys.sdc \
-	  --annotation $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/annotation_$(corner).txt)
+	  --annotation $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/annotation_$(corner).txt) \
+	  --saif-scope brx_tb/dut --saif-period-ps 8138
 
 $(HANDOFF_DIR)/manifest.sha256: $(HANDOFF_VIEWS)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > manifest.sha256
@@ -76,6 +77,18 @@ $(HANDOFF_DIR)/brx_chip_%.lib $(HANDOFF_WORK)/annotation_%.txt: $(HANDOFF_ODB) $
 	  || { tail -20 timing_$*.log; exit 1; }
 	sed 's/voltage_map("IOVDD", [0-9.]*)/voltage_map("IOVDD", $(HANDOFF_IOVDD_$*))/' \
 	  $(HANDOFF_WORK)/brx_chip_$*.lib > $(HANDOFF_DIR)/brx_chip_$*.lib
+
+# the power-virus workload (the bench's workload run) on the final netlist, from X with the kit's
+# cell models, with the toggles of every net in the chip written as SAIF
+$(HANDOFF_WORK)/workload.f: tests/checks.mk $(HANDOFF_RESULTS)/6_final.v tb/bondpad_70x70.sv tb/brx_tb.sv
+	mkdir -p $(HANDOFF_WORK)
+	printf '%s\n' $(CHECKS_OPTIONS) tb/bondpad_70x70.sv $(HANDOFF_RESULTS)/6_final.v tb/brx_tb.sv > $@
+
+$(HANDOFF_DIR)/brx_chip_workload.saif: $(HANDOFF_WORK)/workload.f
+	$(call sim_activity,$<,brx_tb,$@.part,brx_tb.dut,+test=workload +period_ns=8.138) \
+	  > $(HANDOFF_WORK)/workload.log 2>&1 || { tail -20 $(HANDOFF_WORK)/workload.log; exit 1; }
+	grep -q '^BENCH PASS' $(HANDOFF_WORK)/workload.log || { tail -20 $(HANDOFF_WORK)/workload.log; exit 1; }
+	mv $@.part $@
 
 $(HANDOFF_DIR)/pinout.rst: $(HANDOFF_PLAN) $(HANDOFF_DIR)/brx_chip.v scripts/pinout.py
 	python3 scripts/pinout.py --plan $(HANDOFF_PLAN) --netlist $(HANDOFF_DIR)/brx_chip.v --out $@

@@ -17,3 +17,6 @@ equivalence = cd $(1) && eqcheck --config job.yaml
 
 # four-state netlist simulation from X with the kit's cell models, cell timing off: $(call sim_netlist,FILE_LIST,TOP,PLUSARGS)
 sim_netlist = poppy sim -f $(1) --top $(2) -nospecify $(3)
+
+# netlist simulation that writes the switching activity of one scope as SAIF: $(call sim_activity,FILE_LIST,TOP,SAIF,SCOPE,PLUSARGS)
+sim_activity = poppy sim -f $(1) --top $(2) -nospecify --activity $(3) --activity-scope $(4) $(5)
