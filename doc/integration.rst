@@ -21,9 +21,9 @@ received copy can be verified with ``sha256sum -c manifest.sha256``.
    * - File
      - Contents
    * - ``brx_chip.gds``
-     - the layout with the router's metal fill and the seal ring, the same
-       GDS that sign-off reads; ``HANDOFF_GDS`` selects the GDS with the
-       kit's Activ, GatPoly and metal fill instead
+     - the layout with the seal ring, the kit's Activ, GatPoly and metal
+       fill and the core's own Metal2 to Metal5 fill, the same GDS that
+       sign-off reads; ``HANDOFF_GDS`` selects another GDS of the run
    * - ``brx_chip.lef``
      - abstract of the die: its outline, the 66 pins on the bond pads
        (TopMetal2, 70 x 70 um), Metal1 to TopMetal1 blocked over the whole
@@ -42,6 +42,15 @@ received copy can be verified with ``sha256sum -c manifest.sha256``.
      - functional constraints in one file, with the scan port budgets
    * - ``pinout.rst``
      - every pad in order per side with its port, cell and coordinates
+   * - ``brx_chip_workload.saif``
+     - the power-virus activity: the testbench's ``workload`` run (both
+       channels alternating, so that gap accumulation, solving,
+       cancellation and equalization run at once, with random data,
+       full-scale ingress and every SRAM at its highest functional access
+       rate) on the routed netlist in the simulator, from unknown values,
+       with the kit's cell models and no cell delays; the time at 0, 1 and
+       unknown and the toggle count of every net of ``brx_chip`` over the
+       664.1 us run, in ps, under the instance path ``brx_tb/dut``
    * - ``manifest.sha256``
      - sums of the files above
 
@@ -279,35 +288,28 @@ delivered.
 Sign-off status
 ---------------
 
-The design is not signed off. The items that sign-off has not passed are
-kept with their figures in sign-off's pending list. On the layout of these
-views sign-off passes the testbench on RTL, coverage, placement, antennas,
-the power grid, the corners, the macros, the constraints and the clocks,
-and fails or cannot run the items below.
+The design is not signed off. On the layout of these views the whole
+sign-off (run record signoff4) gives SIGNOFF OPEN: every check passes,
+timing in every mode and corner, DRC, LVS, antennas, static drop and
+gate-level simulation among them, except the two items below, which stand
+with their figures in sign-off's pending list.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - Netlist checks (RTL comparison, structure, crossings, equivalence,
-       power, IR drop, gate-level simulation of the routed netlist)
-     - not run, because the routed netlist gives 151 clock tree buffers the
-       name of their output net, which Verilog readers reject
-   * - Slack
-     - fails from ``scan_in[0]`` into the first stage of a reset
-       synchronizer and at the ``scan_out`` outputs in the functional modes
-   * - Electrical
-     - fails on the fanout of 24 clock buffer pins, over the limit of 8
-   * - Parasitics
-     - fails on the same 151 nets
-   * - Routing layers
-     - fails because the bond pads lie on TopMetal2, which is a fault of the
-       check for a design with a pad ring
-   * - DRC and LVS
-     - not yet complete on this layout
    * - Functional goal
-     - missed on a strong carrier at band centre at order 8
+     - missed: 175 of 200 decisions wrong on a strong carrier at band
+       centre at order 8 (design review S1); the RTL is frozen with it
+   * - Routing layers
+     - the check counts the 62 signal ports, which lie on the bond pads on
+       TopMetal2; no signal or clock wire runs above Metal5
+
+The workload's SAIF lists nets, as the simulator writes them, not cell
+pins. OpenROAD's ``read_saif`` annotated only the 62 ports from it when it
+was tried on these views; a power tool that maps nets by name reads all of
+them.
 
 ``scripts/check_handoff.py`` runs at the end of ``make handoff``. It fails
 on a missing or empty view, on a LEF pin that is missing, extra or off its
@@ -316,6 +318,9 @@ Liberty file that lacks a port, has another direction or was characterized
 at another corner, on a driver without parasitics in a timing session, on
 a netlist port that is missing or an instance that shares its name with a
 net, on constraints other than those that the layout was built with, on a
-GDS whose top cell or size is wrong, and on a manifest entry whose sum
-differs. On the current views it fails on the 151 names above and because
-the scan constraints have changed since the layout was routed.
+GDS whose top cell or size is wrong, on a workload SAIF with a line that it
+cannot read, a net whose times do not add up to the run, ``clk_core``
+toggling less than its period gives, or more than 5% of the netlist's nets
+without activity, and on a manifest entry whose sum differs. It was seen to
+fail on a SAIF cut short, with a wrong ``clk_core`` count and with a
+foreign line. On the views of signoff4 it passes.

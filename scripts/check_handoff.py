@@ -111,6 +111,62 @@ def read_netlist(path):
     return ports, nets, instances
 
 
+def read_saif(path, scope, check):
+    """Nets of one instance path of a SAIF file with times in ps: (duration, {net: (T0, T1, TX, TC)})."""
+    header = re.compile(r"^\((SAIFILE|SAIFVERSION|DIRECTION|DESIGN|DATE|VENDOR|PROGRAM_NAME|VERSION|DIVIDER)\b")
+    entry = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)(?: \(IG \d+\))?\)$")
+    duration = None
+    path_now = []
+    nets = {}
+    inside_net = False
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line:
+            continue
+        match = re.match(r"^\(TIMESCALE (\d+) ?(\w+)\)$", line)
+        if match:
+            if (match.group(1), match.group(2)) != ("1", "ps"):
+                check.fail("workload saif: timescale %s %s, not 1 ps" % match.groups())
+                return None
+            continue
+        match = re.match(r"^\(DURATION (\d+)\)$", line)
+        if match:
+            duration = int(match.group(1))
+            continue
+        match = re.match(r"^\(INSTANCE (\S+)$", line)
+        if match:
+            path_now.append(match.group(1))
+            continue
+        if line == "(NET":
+            inside_net = True
+            continue
+        if inside_net:
+            match = entry.match(line)
+            if match:
+                if "/".join(path_now) == scope:
+                    name = match.group(1).replace("\\", "")
+                    nets[name] = tuple(int(value) for value in match.groups()[1:])
+                continue
+        if re.match(r"^\)+$", line):
+            for _ in line:
+                if inside_net:
+                    inside_net = False
+                elif path_now:
+                    path_now.pop()
+            continue
+        if header.match(line) or line == ")":
+            continue
+        check.fail("workload saif: unparsed line %d: %s" % (number, line[:80]))
+        return None
+    if duration is None or duration <= 0:
+        check.fail("workload saif: no duration")
+        return None
+    if not nets:
+        check.fail("workload saif: no nets under %s" % scope)
+        return None
+    return duration, nets
+
+
 def read_pinout(path):
     rows = []
     cells = []
@@ -162,6 +218,8 @@ def main():
     parser.add_argument("--spef", nargs="+", required=True, help="RC corners of the parasitics")
     parser.add_argument("--run-sdc", required=True, help="the SDC that the run was built with")
     parser.add_argument("--annotation", nargs="+", required=True, help="unannotated-net reports")
+    parser.add_argument("--saif-scope", required=True, help="instance path of the chip in the workload's SAIF")
+    parser.add_argument("--saif-period-ps", type=float, required=True, help="clk_core period of the workload run")
     args = parser.parse_args()
     check = Check()
 
@@ -177,7 +235,8 @@ def main():
     expected = set(signal_sides) | set(supply_sides)
 
     # every view present
-    views = ["brx_chip.gds", "brx_chip.lef", "brx_chip.v", "brx_chip.sdc", "pinout.rst", "manifest.sha256"]
+    views = ["brx_chip.gds", "brx_chip.lef", "brx_chip.v", "brx_chip.sdc", "pinout.rst", "manifest.sha256",
+             "brx_chip_workload.saif"]
     views += ["brx_chip_%s.lib" % corner for corner in args.corners]
     views += ["brx_chip_%s.spef" % corner for corner in args.spef]
     present = []
@@ -320,6 +379,34 @@ def main():
                            % (len(clashes), " ".join(clashes[:5])))
             if check.failures == failures:
                 check.passed("brx_chip.v: %d ports, %d instances" % (len(ports), len(instances)))
+
+    # workload activity: every net of the chip, over the whole run, with clk_core at its period
+    if "brx_chip_workload.saif" in present:
+        failures = check.failures
+        saif = read_saif(os.path.join(args.dir, "brx_chip_workload.saif"), args.saif_scope, check)
+        if saif is not None:
+            duration, nets = saif
+            for name, (t0, t1, tx, tc) in sorted(nets.items()):
+                if t0 + t1 + tx != duration:
+                    check.fail("workload saif: %s covers %d of %d time units" % (name, t0 + t1 + tx, duration))
+                    break
+            clock = nets.get("clk_core")
+            least = 0.99 * 2 * duration / args.saif_period_ps
+            if clock is None:
+                check.fail("workload saif: no net clk_core")
+            elif clock[3] < least:
+                check.fail("workload saif: clk_core toggles %d times, at least %.0f expected" % (clock[3], least))
+            if "brx_chip.v" in present and netlist is not None:
+                named = set(nets) | {re.sub(r"\[\d+\]$", "", name) for name in nets}
+                wires = netlist[1]
+                missing = sorted(wires - named)
+                if len(missing) > 0.05 * len(wires):
+                    check.fail("workload saif: %d of %d netlist nets have no activity, such as %s"
+                               % (len(missing), len(wires), " ".join(missing[:3])))
+            if check.failures == failures:
+                toggling = sum(1 for value in nets.values() if value[3] > 0)
+                check.passed("workload saif: %d nets over %.1f us, %d of them toggling, clk_core %d toggles"
+                             % (len(nets), duration * 1e-6, toggling, clock[3]))
 
     # constraints: the file that the layout was built with
     if "brx_chip.sdc" in present:
