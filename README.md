@@ -64,7 +64,7 @@ the RTL of every unit at full size, now frozen, the self-checking testbench
 constraints for the three modes, synthesis, the floorplan with its frozen
 outline, pad ring, power grid, scan insertion, the designed clock trunk,
 routing, antenna repair, fill, GDS, DRC, LVS, equivalence, static drop, and
-the hand-off views.
+the hand-off views, with the power-virus activity as SAIF.
 
 Open, each listed in `signoff/pending` or in the run records:
 
