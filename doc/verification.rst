@@ -403,6 +403,14 @@ copy of its input, to show that it fails.
      - a copy with the reset pin of the ``mac_data[3]`` flop tied high
      - fails, ``mac_data`` unknown
    * - Four-state, netlist
+     - the final netlist of signoff3, whose chain 1 ended on a flop
+       without reset
+     - fails, ``scan_out[1]`` unknown for the whole run
+   * - Four-state, netlist
+     - the final netlist of signoff4, each chain ending on a flop with a
+       reset
+     - pass
+   * - Four-state, netlist
      - a copy cut short in the middle of ``brx_chip``
      - fails, the simulation cannot be built
    * - Four-state, netlist
@@ -445,8 +453,9 @@ testbench drives every pin and sees nothing inside the chip, so each
 survivor was either given a check at the pins or is listed with the reason
 why the pins cannot show it. The draw depends on the order, so a mutant that
 the current draw lacks was checked on a copy of the RTL with that change.
-The last run, at order 8, caught 27 of 30 mutants over all modules and 18
-of 20 in control logic.
+The last run, at order 8 on the frozen RTL (run record signoff4), caught
+28 of 30 mutants over all modules (93.3%) and 18 of 20 in control logic
+(90.0%).
 
 .. list-table::
    :header-rows: 1
