@@ -9,7 +9,7 @@ include tests/checks.mk
 SIGNOFF_CONFIG := signoff/brx_chip.toml
 UNITS := solver equalizer gap_acc canceller io infra
 
-.PHONY: test ci-bench ci-flow ci-early ci-equiv ci-checks unit signoff signoff-scripts signoff-ir signoff-clock signoff-layers signoff-checks handoff clean-build
+.PHONY: test ci-bench ci-flow ci-early ci-equiv ci-checks unit signoff signoff-scripts signoff-ir signoff-em signoff-clock signoff-layers signoff-checks handoff clean-build
 
 CI_RESULTS := build/flow/ci/results/ihp-sg13g2/brx_chip/base
 
@@ -61,10 +61,15 @@ signoff:
 	exit $$status
 
 # the targets that the sign-off command does not measure
-signoff-scripts: signoff-ir signoff-clock signoff-layers signoff-checks handoff
+signoff-scripts: signoff-ir signoff-em signoff-clock signoff-layers signoff-checks handoff
 
 signoff-ir:
 	python3 scripts/ir_report.py --ir $(SIGNOFF_OUT)/ir --clock-cells $(FINAL_REPORTS)/clock_6_final_slow.tsv
+
+# current density of the grid at the same load, against the technology LEF's limits
+signoff-em:
+	python3 scripts/em_report.py --ir $(SIGNOFF_OUT)/ir --lef $(PNR_PLATFORM)/lef/sg13g2_tech.lef \
+	  --def $(FINAL_RESULTS)/6_final.def --cell-lef $(PNR_PICTURE_LEFS)
 
 signoff-clock:
 	python3 scripts/clock_report.py slow=$(FINAL_REPORTS)/clock_6_final_slow.tsv fast=$(FINAL_REPORTS)/clock_6_final_fast.tsv
