@@ -9,7 +9,7 @@ include tests/checks.mk
 SIGNOFF_CONFIG := signoff/brx_chip.toml
 UNITS := solver equalizer gap_acc canceller io infra
 
-.PHONY: test ci-bench ci-flow ci-early ci-equiv ci-checks unit signoff signoff-scripts signoff-ir signoff-em signoff-clock signoff-layers signoff-checks handoff clean-build
+.PHONY: test ci-bench ci-flow ci-early ci-equiv ci-checks unit signoff signoff-scripts signoff-ir signoff-em signoff-clock signoff-layers signoff-antenna signoff-checks handoff clean-build
 
 CI_RESULTS := build/flow/ci/results/ihp-sg13g2/brx_chip/base
 
@@ -61,7 +61,7 @@ signoff:
 	exit $$status
 
 # the targets that the sign-off command does not measure
-signoff-scripts: signoff-ir signoff-em signoff-clock signoff-layers signoff-checks handoff
+signoff-scripts: signoff-ir signoff-em signoff-clock signoff-layers signoff-antenna signoff-checks handoff
 
 signoff-ir:
 	python3 scripts/ir_report.py --ir $(SIGNOFF_OUT)/ir --clock-cells $(FINAL_REPORTS)/clock_6_final_slow.tsv
@@ -76,6 +76,25 @@ signoff-clock:
 
 signoff-layers:
 	python3 scripts/check_signal_layers.py $(FINAL_RESULTS)/6_final.def
+
+# the kit's antenna deck on the sign-off GDS, with a protection diode counted only at the
+# layers that already join it to the gate; the kit's own deck counts a diode that only a
+# higher metal joins, and sign-off's check sees no more of an SRAM than its LEF
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR := build/antenna_strict
+signoff-antenna:
+	rm -rf $(ANTENNA_DIR)
+	mkdir -p $(ANTENNA_DIR)
+	sed -e "s/area(d) > 0.16 ? 1 : 0/0/" -e 's/{ var =>/{ "d" => diode, var =>/' \
+	  -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
+	  $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/antenna.drc
+	test $$(grep -c '"d" => diode\|has_diode., 0)\|? 0 : area' $(ANTENNA_DIR)/antenna.drc) -eq 3 \
+	  || { echo "antenna deck: the diode edits did not apply"; exit 1; }
+	klayout -b -r $(ANTENNA_DIR)/antenna.drc -rd input=$(abspath $(FINAL_RESULTS))/6_final_filled.gds -rd topcell=brx_chip \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1 \
+	  || { tail -20 $(ANTENNA_DIR)/antenna.log; exit 1; }
+	python3 scripts/check_markers.py $(ANTENNA_DIR)/antenna.lyrdb --expect-rule Ant.a --expect-rule Ant.b_Metal1 \
+	  --expect-rule Ant.b_TopMetal2 --expect-rule Ant.d_Via1 --expect-rule Ant.d_TopVia2
 
 signoff-checks:
 	$(MAKE) --no-print-directory checks SCAN_RUN=final SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v \
