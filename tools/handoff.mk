@@ -27,8 +27,12 @@ handoff_libs = $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
   $(HANDOFF_KIT)/sg13g2_io/lib/sg13g2_io_$(HANDOFF_IO_$(1)).lib \
   $(foreach macro,$(HANDOFF_MACROS),$(HANDOFF_KIT)/sg13g2_sram/lib/$(macro)_$(HANDOFF_SRAM_$(1)).lib)
 
+HANDOFF_IR ?= build/signoff/brx_chip/ir
+HANDOFF_CLOCK_CELLS = build/flow/$(HANDOFF_RUN)/reports/ihp-sg13g2/brx_chip/base/clock_6_final_slow.tsv
+
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,brx_chip.gds brx_chip.lef brx_chip.v brx_chip.sdc \
-  brx_chip_nominal.spef pinout.rst brx_chip_workload.saif $(foreach corner,$(HANDOFF_CORNERS),brx_chip_$(corner).lib))
+  brx_chip_nominal.spef pinout.rst brx_chip_workload.saif $(foreach corner,$(HANDOFF_CORNERS),brx_chip_$(corner).lib) \
+  brx_chip_ir_drop.rpt brx_chip_clock_cell_drop.rpt brx_chip_grid_current.rpt brx_chip_bist_final.log)
 
 .PHONY: handoff-views pinout
 
@@ -88,6 +92,29 @@ $(HANDOFF_DIR)/brx_chip_workload.saif: $(HANDOFF_WORK)/workload.f
 	$(call sim_activity,$<,brx_tb,$@.part,brx_tb.dut,+test=workload +period_ns=8.138) \
 	  > $(HANDOFF_WORK)/workload.log 2>&1 || { tail -20 $(HANDOFF_WORK)/workload.log; exit 1; }
 	grep -q '^BENCH PASS' $(HANDOFF_WORK)/workload.log || { tail -20 $(HANDOFF_WORK)/workload.log; exit 1; }
+	mv $@.part $@
+
+# the bench's BIST run on the final netlist, from X with the kit's cell models
+$(HANDOFF_DIR)/brx_chip_bist_final.log: $(HANDOFF_WORK)/workload.f
+	$(call sim_netlist,$<,brx_tb,+test=bist +period_ns=8.138) > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	grep -q '^BENCH PASS' $@.part && grep -q '^BIST_STATUS 0x0001' $@.part || { tail -20 $@.part; exit 1; }
+	{ echo "# test bist on $(HANDOFF_RESULTS)/6_final.v, sha256 $$(sha256sum $(HANDOFF_RESULTS)/6_final.v | cut -c1-64)"; \
+	  cat $@.part; } > $@
+	rm $@.part
+
+# static drop per rail and at every clock cell, and the grid's current density, from sign-off's
+# analysis of the workload on this layout
+$(HANDOFF_DIR)/brx_chip_ir_drop.rpt $(HANDOFF_DIR)/brx_chip_clock_cell_drop.rpt &: $(HANDOFF_IR)/VDD.voltage.csv \
+    $(HANDOFF_IR)/VSS.voltage.csv $(HANDOFF_CLOCK_CELLS) scripts/ir_report.py
+	mkdir -p $(HANDOFF_DIR)
+	python3 scripts/ir_report.py --ir $(HANDOFF_IR) --clock-cells $(HANDOFF_CLOCK_CELLS) \
+	  --rail-report $(HANDOFF_DIR)/brx_chip_ir_drop.rpt --clock-report $(HANDOFF_DIR)/brx_chip_clock_cell_drop.rpt
+
+$(HANDOFF_DIR)/brx_chip_grid_current.rpt: $(HANDOFF_IR)/VDD.current.csv $(HANDOFF_IR)/VSS.current.csv \
+    $(HANDOFF_RESULTS)/6_final.def scripts/em_report.py
+	mkdir -p $(HANDOFF_DIR)
+	python3 scripts/em_report.py --ir $(HANDOFF_IR) --lef $(PNR_PLATFORM)/lef/sg13g2_tech.lef \
+	  --def $(HANDOFF_RESULTS)/6_final.def --cell-lef $(PNR_PICTURE_LEFS) > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
 
 $(HANDOFF_DIR)/pinout.rst: $(HANDOFF_PLAN) $(HANDOFF_DIR)/brx_chip.v scripts/pinout.py
