@@ -51,6 +51,23 @@ received copy can be verified with ``sha256sum -c manifest.sha256``.
        with the kit's cell models and no cell delays; the time at 0, 1 and
        unknown and the toggle count of every net of ``brx_chip`` over the
        664.1 us run, in ps, under the instance path ``brx_tb/dut``
+   * - ``brx_chip_ir_drop.rpt``
+     - static drop of each rail in sign-off's analysis of the workload (its
+       median, 99th percentile and worst instance), at the workload's power
+       and at 1.25 times it, against the limit of 2% at 1.25 times
+   * - ``brx_chip_clock_cell_drop.rpt``
+     - the drop on each rail at every clock buffer and clock gate of the
+       three clock networks (1,755 cells), worst first, against the limit
+       of 1.5% at 1.25 times
+   * - ``brx_chip_grid_current.rpt``
+     - the worst current of the grid on each layer and cut layer, at 1.25
+       times the workload's current, as a share of the technology LEF's
+       average DC limit
+   * - ``brx_chip_bist_final.log``
+     - the testbench's ``bist`` run on the routed netlist in the simulator,
+       from unknown values with the kit's cell models: BIST over all seven
+       macros ends with ``BIST_STATUS`` at ``DONE`` without ``FAIL``, and the
+       traffic after it matches the model
    * - ``manifest.sha256``
      - sums of the files above
 
@@ -289,7 +306,8 @@ Sign-off status
 ---------------
 
 The design is not signed off. On the layout of these views the whole
-sign-off (run record signoff4) gives SIGNOFF OPEN: every check passes,
+sign-off (run records signoff4 and signoff5, the second from a clean
+checkout) gives SIGNOFF OPEN: every check passes,
 timing in every mode and corner, DRC, LVS, antennas, static drop and
 gate-level simulation among them, except the two items below, which stand
 with their figures in sign-off's pending list.
@@ -321,6 +339,11 @@ net, on constraints other than those that the layout was built with, on a
 GDS whose top cell or size is wrong, on a workload SAIF with a line that it
 cannot read, a net whose times do not add up to the run, ``clk_core``
 toggling less than its period gives, or more than 5% of the netlist's nets
-without activity, and on a manifest entry whose sum differs. It was seen to
+without activity, on a drop or current report without its pass line, on a
+BIST log without ``DONE`` alone in ``BIST_STATUS`` and the bench's pass, and
+on a manifest entry whose sum differs. It was seen to
 fail on a SAIF cut short, with a wrong ``clk_core`` count and with a
-foreign line. On the views of signoff4 it passes.
+foreign line, and on a drop report with a failure line, a BIST log without
+the bench's pass and a missing current report. On the views of signoff4 it
+passes. The reports need sign-off's ``ir`` folder of the same layout, so
+``make handoff`` runs after the sign-off.

@@ -7,6 +7,13 @@ import re
 import sys
 
 SUPPLIES = {"vdd": "VDD", "vss": "VSS", "iovdd": "IOVDD", "iovss": "IOVSS"}
+# reports of the hand-off and the lines that each must hold
+REPORTS = {
+    "brx_chip_ir_drop.rpt": ["ir report: pass"],
+    "brx_chip_clock_cell_drop.rpt": ["ir report: pass"],
+    "brx_chip_grid_current.rpt": ["em report: pass"],
+    "brx_chip_bist_final.log": ["BIST_STATUS 0x0001", "BENCH PASS"],
+}
 VERILOG_KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg",
                     "supply0", "supply1", "tri"}
 
@@ -236,7 +243,7 @@ def main():
 
     # every view present
     views = ["brx_chip.gds", "brx_chip.lef", "brx_chip.v", "brx_chip.sdc", "pinout.rst", "manifest.sha256",
-             "brx_chip_workload.saif"]
+             "brx_chip_workload.saif"] + list(REPORTS)
     views += ["brx_chip_%s.lib" % corner for corner in args.corners]
     views += ["brx_chip_%s.spef" % corner for corner in args.spef]
     present = []
@@ -407,6 +414,16 @@ def main():
                 toggling = sum(1 for value in nets.values() if value[3] > 0)
                 check.passed("workload saif: %d nets over %.1f us, %d of them toggling, clk_core %d toggles"
                              % (len(nets), duration * 1e-6, toggling, clock[3]))
+
+    # drop, current density and BIST reports: each one's own verdict
+    for view, markers in REPORTS.items():
+        if view in present:
+            lines = open(os.path.join(args.dir, view), errors="replace").read().splitlines()
+            missing = [marker for marker in markers if marker not in lines]
+            if missing:
+                check.fail("%s: no line %s" % (view, " and no line ".join(repr(marker) for marker in missing)))
+            else:
+                check.passed("%s: %s" % (view, ", ".join(markers)))
 
     # constraints: the file that the layout was built with
     if "brx_chip.sdc" in present:

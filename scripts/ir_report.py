@@ -56,11 +56,15 @@ def main():
     parser = argparse.ArgumentParser(description="static drop per rail and at the clock cells")
     parser.add_argument("--ir", required=True, help="folder with VDD.voltage.csv and VSS.voltage.csv")
     parser.add_argument("--clock-cells", required=True, help="clock report of the flow, with its cell lines")
+    parser.add_argument("--rail-report", help="file for the drop of each rail")
+    parser.add_argument("--clock-report", help="file for the drop at every clock cell")
     args = parser.parse_args()
 
     cells = read_clock_cells(args.clock_cells)
     failures = []
     rows = []
+    rail_lines = []
+    cell_drops = {name: {} for name in cells}
     worst_clock = (0.0, None, None)
     for rail, nominal in RAILS.items():
         drops = read_voltages(os.path.join(args.ir, "%s.voltage.csv" % rail), nominal)
@@ -69,6 +73,13 @@ def main():
         at_margin = 100.0 * MARGIN * worst / SUPPLY_V
         rows.append((rail, "%.2f mV (%.2f%%) at 1x, %.2f%% at %.2fx, at %s" % (
             1000.0 * worst, 100.0 * worst / SUPPLY_V, at_margin, MARGIN, worst_name)))
+        ordered = sorted(drops.values())
+        rail_lines.append("%s\t%d\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%s" % (
+            rail, len(ordered), 1000.0 * ordered[len(ordered) // 2], 1000.0 * ordered[int(0.99 * (len(ordered) - 1))],
+            1000.0 * worst, 100.0 * worst / SUPPLY_V, at_margin, worst_name))
+        for name in cells:
+            if name in drops:
+                cell_drops[name][rail] = drops[name]
         if at_margin > RAIL_LIMIT_PCT:
             failures.append("%s drops %.2f%% at %.2fx, over %.1f%%" % (rail, at_margin, MARGIN, RAIL_LIMIT_PCT))
         missing = sorted(name for name in cells if name not in drops)
@@ -89,7 +100,31 @@ def main():
         print("  %-12s %s" % (label, value))
     for failure in failures:
         print("FAIL %s" % failure)
-    print("ir report: %s" % ("%d failures" % len(failures) if failures else "pass"))
+    verdict = "ir report: %s" % ("%d failures" % len(failures) if failures else "pass")
+    print(verdict)
+
+    # the same figures as files, for the hand-off
+    heading = ["# static drop of the workload's power analysis; the limits hold at %.2f times that power," % MARGIN,
+               "# %.1f%% per rail and %.1f%% at each clock buffer and clock gate, of %.2f V" % (
+                   RAIL_LIMIT_PCT, CLOCK_LIMIT_PCT, SUPPLY_V)]
+    if args.rail_report:
+        with open(args.rail_report, "w") as stream:
+            stream.write("\n".join(heading + [
+                "rail\tinstances\tmedian drop mV\t99th percentile mV\tworst mV\tworst % at 1x\tworst % at 1.25x\tworst instance"]
+                + rail_lines + failures + [verdict]) + "\n")
+    if args.clock_report:
+        table = []
+        for name, kind in cells.items():
+            vdd = cell_drops[name].get("VDD")
+            vss = cell_drops[name].get("VSS")
+            worst = max(value for value in (vdd, vss, 0.0) if value is not None)
+            table.append((worst, "%s\t%s\t%s\t%s\t%.3f" % (
+                name, kind, "-" if vdd is None else "%.3f" % (1000.0 * vdd), "-" if vss is None else "%.3f" % (1000.0 * vss),
+                100.0 * MARGIN * worst / SUPPLY_V)))
+        with open(args.clock_report, "w") as stream:
+            stream.write("\n".join(heading + ["cell\tmaster\tVDD drop mV\tVSS drop mV\tworst % at 1.25x"]
+                                    + [line for _, line in sorted(table, key=lambda item: -item[0])]
+                                    + failures + [verdict]) + "\n")
     return 1 if failures else 0
 
 
