@@ -120,3 +120,11 @@ routing, and DRC the markers that detailed routing leaves.
      - 398 edges over the reserved capacity, none short of tracks
      - 0 router markers; DRC clean
      - die 6.452 mm2, core 3.236 mm2, cells 1.126 mm2, utilization 55.5%
+   * - :doc:`signoff5`
+     - ``make signoff`` from a clean checkout, the layout of signoff4 again
+     - +0.335 ns (every mode and corner)
+     - 0
+     - +0.013 ns
+     - as signoff4
+     - 0 router markers; DRC clean
+     - as signoff4

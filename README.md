@@ -14,8 +14,10 @@ predictor order 8.
 
 The design is **not signed off**. The RTL is frozen ([runs/freeze](runs/freeze.rst)),
 with the die fixed at 2,540 um square (6,451,600 um2). It is routed to a
-filled GDS with its seal ring, and the whole sign-off
-([runs/signoff4](runs/signoff4.rst)) gives SIGNOFF OPEN: every check passes
+filled GDS with its seal ring, and the whole sign-off gives SIGNOFF OPEN,
+both in [runs/signoff4](runs/signoff4.rst) and when `make signoff` rebuilt
+the same layout from a clean checkout ([runs/signoff5](runs/signoff5.rst)):
+every check passes
 (timing in every mode and corner, static drop, DRC with density rules, LVS,
 antennas, equivalence, gate-level simulation with BIST on the final netlist,
 coverage and mutants) except two items listed in `signoff/pending`: a strong
@@ -28,7 +30,10 @@ Figures are from the run named in each row: `bench` is the bench under
 sign-off, `signoff4` the whole sign-off (configuration of commit `9be3dd2`)
 on the layout that `make synth` and `make pnr-final PNR_RUN=final` built
 from an empty folder with the flow of commit `674dca3`, and `own` the
-project's scripts on that layout (`make -k signoff-scripts`).
+project's scripts on that layout (`make -k signoff-scripts`). `make signoff`
+on a clean checkout of commit `8dc47ba` (signoff5) rebuilt the same DEF and
+gave the same sign-off figures; the current-density and GDS antenna rows
+are from commit `8932542` on that layout.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
@@ -38,6 +43,7 @@ project's scripts on that layout (`make -k signoff-scripts`).
 | Decisions under a strong carrier | all correct | 175 of 200 wrong (open) | bench `carrier` |
 | Static drop, worst rail, 1.25 times the virus power | 2% (1.6% at 1x) | 0.13% (1.28 mV, 0.11% at 1x, VSS); VDD 0.12% | signoff4 `ir` (46.6 mW workload), own drop report |
 | Clock buffers and gates, 1.25 times | 1.5% | 0.13%, worst of 1,755 clock cells | own drop report |
+| Grid current density, 1.25 times the virus current | none stated; held to the technology LEF's DC limits | 26% of the limit at worst (a cell's VSS pin); grid wires under 25%, vias under 12% | own current-density report (signoff5) |
 | Insertion delay from the pad | 3.5 ns | 2.30 ns | own clock report (slow) |
 | Skew over all clk_core sinks, macro pins included | 0.6 ns | 0.46 ns (sign-off's own figure reads 0.68 ns) | own clock report (slow) |
 | Macro clock lead over read registers | 0.2 to 0.4 ns | 0.27 to 0.39 ns for every read register | own clock report (slow) |
@@ -48,11 +54,11 @@ project's scripts on that layout (`make -k signoff-scripts`).
 | Die | fixed at freeze | 2,540 x 2,540 um, 6,451,600 um2 | signoff4 `goals` |
 | Placement density | channel 60%, bands 50% | channel 58.8%, north 48.0%, south 11.5% | detailed placement of the final layout (`brx_placement.rpt`) |
 | Routing | Metal1 to Metal5 for signals | 0 router violations; no signal wire above Metal5 | signoff4 `routing`, own layer check |
-| Equivalence, final netlist | proved | equivalent | signoff4 `equiv` |
+| Equivalence, final netlist | proved | equivalent to the synthesized netlist, proved; to the RTL, 7,371 of 8,206 registers proved and the other 835 (the canceller's lane products among them) by 64 random runs of 20,000 cycles | signoff4 `equiv`, `rtl` |
 | Coverage, mutants | 90% lines and branches; the tool's bars | 98.4%, 97.3%; 93.3% of mutants, 90.0% in control logic | signoff4 |
 | LVS | clean | clean, 25 of 25 | signoff4 |
 | DRC | clean | clean, density rules on | signoff4 |
-| Antennas | none | none | signoff4 |
+| Antennas | none | none; none in the GDS with diodes counted strictly either | signoff4; own GDS antenna check (signoff5) |
 | Gate-level runs, BIST on the final netlist | pass | 24 of 24 | signoff4 `gatesim` |
 | Four-state run, scan shift | no unknown control output; every chain shifts | pass; 2 chains of 4,108 flops | own scripts |
 
@@ -63,8 +69,10 @@ the RTL of every unit at full size, now frozen, the self-checking testbench
 (twelve runs, all bit-exact with the model), coverage and mutants,
 constraints for the three modes, synthesis, the floorplan with its frozen
 outline, pad ring, power grid, scan insertion, the designed clock trunk,
-routing, antenna repair, fill, GDS, DRC, LVS, equivalence, static drop, and
-the hand-off views, with the power-virus activity as SAIF.
+routing, antenna repair, fill, GDS, DRC, LVS, equivalence, static drop, the
+grid's current density, and the hand-off views, with the power-virus
+activity as SAIF, the drop reports at 1.25 times its power and a BIST run on
+the routed netlist. `make signoff` rebuilds all of it from a clean checkout.
 
 Open, each listed in `signoff/pending` or in the run records:
 
@@ -77,8 +85,15 @@ Open, each listed in `signoff/pending` or in the run records:
   cells.
 - Sign-off's top-layer check counts the 62 bond pads (the ports, on
   TopMetal2) as signal wiring above Metal5 (a `tool:` row, retried on
-  signoff 1.6d); the project's own layer check shows no signal wire above
-  Metal5.
+  signoff 1.6d in signoff4 and signoff5); the project's own layer check
+  shows no signal wire above Metal5.
+- Sign-off's comparison of the final netlist with the RTL rests on random
+  simulation for 835 registers (the canceller's lane products among them),
+  where its proof is
+  incomplete. The project's equivalence check in CI proves the placed
+  netlist of the CI flow equal to the RTL, and sign-off proves the final
+  netlist equal to the synthesized one; no proof joins the final netlist
+  to the RTL directly.
 - Five mutants survive, with reasons in the verification plan.
 - Hold at the fast corner has 13 ps at the worst end, into the
   autocorrelation RAM.
