@@ -16,13 +16,12 @@ The design is **not signed off**. The RTL is frozen ([runs/freeze](runs/freeze.r
 with the die fixed at 2,540 um square (6,451,600 um2). It is routed to a
 filled GDS with its seal ring, and the whole sign-off gives SIGNOFF OPEN,
 both in [runs/signoff4](runs/signoff4.rst) and when `make signoff` rebuilt
-the same layout from a clean checkout ([runs/signoff5](runs/signoff5.rst)):
-every check passes
-(timing in every mode and corner, static drop, DRC with density rules, LVS,
-antennas, equivalence, gate-level simulation with BIST on the final netlist,
-coverage and mutants) except two items listed in `signoff/pending`: a strong
-carrier at band centre defeats the equalizer, and sign-off counts the bond
-pads as signal wiring above Metal5.
+the same layout from a clean checkout ([runs/signoff5](runs/signoff5.rst)).
+Every check passes (timing in every mode and corner, static drop, DRC with
+density rules, LVS, antennas, equivalence, gate-level simulation with BIST
+on the final netlist, coverage and mutants) except two items listed in
+`signoff/pending`: a strong carrier at band centre defeats the equalizer,
+and sign-off counts the bond pads as signal wiring above Metal5.
 
 ## Targets and results
 
