@@ -88,13 +88,16 @@ layout passed its check with 14 files in the manifest, and the check failed
 on a copy with a failure line in the drop report, without the bench's pass
 in the BIST log and without the current report.
 
-Not run
--------
+Own scripts at the later commit
+-------------------------------
 
-``make signoff`` in the clean clone predates the two new targets, which ran
-on the main build's copy of the same layout (``make signoff-em``, ``make
-signoff-antenna``) and, for the current density, also on the clean clone's
-own sign-off output, with the same figures.
+``make signoff`` in the clean clone predates the two new checks and the new
+hand-off reports. The clone was then brought to commit 57b505b and ``make -k
+signoff-scripts`` ran on its own build and sign-off output: drop report,
+current density, clock report, layer check, the GDS antenna check, the
+four-state and scan shift simulations and the hand-off with its check, all
+passing, in 28 minutes with exit 0. The whole ``make signoff`` has not been
+run again at that commit; its layout steps are unchanged.
 
 .. list-table::
    :header-rows: 1
