@@ -9,7 +9,7 @@ include tests/checks.mk
 SIGNOFF_CONFIG := signoff/brx_chip.toml
 UNITS := solver equalizer gap_acc canceller io infra
 
-.PHONY: test ci-bench ci-flow ci-early ci-equiv ci-checks unit signoff signoff-scripts signoff-ir signoff-em signoff-clock signoff-layers signoff-antenna signoff-checks handoff clean-build
+.PHONY: test ci-bench ci-flow ci-early ci-equiv ci-checks unit signoff signoff-scripts signoff-ir signoff-em signoff-clock signoff-layers signoff-antenna signoff-checks signoff-equiv handoff clean-build
 
 CI_RESULTS := build/flow/ci/results/ihp-sg13g2/brx_chip/base
 
@@ -61,7 +61,7 @@ signoff:
 	exit $$status
 
 # the targets that the sign-off command does not measure
-signoff-scripts: signoff-ir signoff-em signoff-clock signoff-layers signoff-antenna signoff-checks handoff
+signoff-scripts: signoff-ir signoff-em signoff-clock signoff-layers signoff-antenna signoff-checks signoff-equiv handoff
 
 signoff-ir:
 	python3 scripts/ir_report.py --ir $(SIGNOFF_OUT)/ir --clock-cells $(FINAL_REPORTS)/clock_6_final_slow.tsv
@@ -99,6 +99,10 @@ signoff-antenna:
 signoff-checks:
 	$(MAKE) --no-print-directory checks SCAN_RUN=final SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v \
 	  XPROP_NETLIST=$(FINAL_RESULTS)/6_final.v CHECKS_BUILD=build/checks_final
+
+# the routed netlist against the RTL, with the scan enable held low
+signoff-equiv:
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(FINAL_RESULTS)/6_final.v
 
 # GDS, LEF, Liberty, netlist, SPEF, SDC and pinout of the final layout
 handoff: handoff-views

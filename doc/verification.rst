@@ -380,9 +380,9 @@ Check targets
 Check results
 -------------
 
-The checks were run at ``PRED_ORDER`` 8 on the synthesized netlist and on
-the placed netlist of the CI flow run. Each was also run once on a broken
-copy of its input, to show that it fails.
+The checks were run at ``PRED_ORDER`` 8 on the netlist that each row names
+(synthesized, placed by the CI flow run, or routed). Each was also run once
+on a broken copy of its input, to show that it fails.
 
 .. list-table::
    :header-rows: 1
@@ -443,6 +443,15 @@ copy of its input, to show that it fails.
    * - Chain trace
      - a stitch report with an unreadable line
      - fails
+   * - Equivalence, final netlist (``make signoff-equiv``)
+     - the routed netlist of signoff6 against the RTL, ``scan_en`` held
+       low
+     - pass, equivalent (exit 0), 2,109 compare points, the 68 macro and
+       pad boxes compared at their pins
+   * - Equivalence, final netlist
+     - a copy in which the buffer ahead of the ``mac_valid`` pad is an
+       inverter
+     - fails, not equivalent (exit 1)
 
 Surviving mutants
 -----------------
