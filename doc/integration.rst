@@ -306,8 +306,8 @@ Sign-off status
 ---------------
 
 The design is not signed off. On the layout of these views the whole
-sign-off (run records signoff4 and signoff5, the second from a clean
-checkout) gives SIGNOFF OPEN: every check passes,
+sign-off (run records signoff4, signoff5 and signoff6, the last two from a
+clean checkout) gives SIGNOFF OPEN: every check passes,
 timing in every mode and corner, DRC, LVS, antennas, static drop and
 gate-level simulation among them, except the two items below, which stand
 with their figures in sign-off's pending list.

@@ -128,3 +128,11 @@ routing, and DRC the markers that detailed routing leaves.
      - as signoff4
      - 0 router markers; DRC clean
      - as signoff4
+   * - :doc:`signoff6`
+     - ``make signoff`` on another machine, the layout of signoff4 again
+     - +0.335 ns (every mode and corner)
+     - 0
+     - +0.013 ns
+     - as signoff4
+     - 0 router markers; DRC clean
+     - as signoff4

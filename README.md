@@ -15,8 +15,9 @@ predictor order 8.
 The design is **not signed off**. The RTL is frozen ([runs/freeze](runs/freeze.rst)),
 with the die fixed at 2,540 um square (6,451,600 um2). It is routed to a
 filled GDS with its seal ring, and the whole sign-off gives SIGNOFF OPEN,
-both in [runs/signoff4](runs/signoff4.rst) and when `make signoff` rebuilt
-the same layout from a clean checkout ([runs/signoff5](runs/signoff5.rst)).
+both in [runs/signoff4](runs/signoff4.rst) and each time `make signoff`
+rebuilt the same layout from a clean checkout ([runs/signoff5](runs/signoff5.rst),
+and [runs/signoff6](runs/signoff6.rst) on another machine).
 Every check passes (timing in every mode and corner, static drop, DRC with
 density rules, LVS, antennas, equivalence, gate-level simulation with BIST
 on the final netlist, coverage and mutants) except two items listed in
@@ -32,7 +33,9 @@ from an empty folder with the flow of commit `674dca3`, and `own` the
 project's scripts on that layout (`make -k signoff-scripts`). `make signoff`
 on a clean checkout of commit `8dc47ba` (signoff5) rebuilt the same DEF and
 gave the same sign-off figures; the current-density and GDS antenna rows
-are from commit `8932542` on that layout.
+are from commit `8932542` on that layout. `make signoff` at commit `cf9e0f7`
+on another machine (signoff6) gave the same figures again, and proved the
+routed netlist equal to the RTL.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
@@ -53,7 +56,7 @@ are from commit `8932542` on that layout.
 | Die | fixed at freeze | 2,540 x 2,540 um, 6,451,600 um2 | signoff4 `goals` |
 | Placement density | channel 60%, bands 50% | channel 58.8%, north 48.0%, south 11.5% | detailed placement of the final layout (`brx_placement.rpt`) |
 | Routing | Metal1 to Metal5 for signals | 0 router violations; no signal wire above Metal5 | signoff4 `routing`, own layer check |
-| Equivalence, final netlist | proved | equivalent to the synthesized netlist, proved; to the RTL, 7,371 of 8,206 registers proved and the other 835 (the canceller's lane products among them) by 64 random runs of 20,000 cycles | signoff4 `equiv`, `rtl` |
+| Equivalence, final netlist | proved | equivalent to the RTL, proved with the scan enable low (2,109 compare points); equivalent to the synthesized netlist, proved | own equivalence job (signoff6); signoff4 `equiv` |
 | Coverage, mutants | 90% lines and branches; the tool's bars | 98.4%, 97.3%; 93.3% of mutants, 90.0% in control logic | signoff4 |
 | LVS | clean | clean, 25 of 25 | signoff4 |
 | DRC | clean | clean, density rules on | signoff4 |
@@ -84,15 +87,15 @@ Open, each listed in `signoff/pending` or in the run records:
   cells.
 - Sign-off's top-layer check counts the 62 bond pads (the ports, on
   TopMetal2) as signal wiring above Metal5 (a `tool:` row, retried on
-  signoff 1.6d in signoff4 and signoff5); the project's own layer check
-  shows no signal wire above Metal5.
-- Sign-off's comparison of the final netlist with the RTL rests on random
-  simulation for 835 registers (the canceller's lane products among them),
-  where its proof is
-  incomplete. The project's equivalence check in CI proves the placed
-  netlist of the CI flow equal to the RTL, and sign-off proves the final
-  netlist equal to the synthesized one; no proof joins the final netlist
-  to the RTL directly.
+  signoff 1.6d in signoff4, signoff5 and signoff6); the project's own layer
+  check shows no signal wire above Metal5.
+- Sign-off's own comparison of the netlist with the RTL proves 7,371 of
+  8,206 registers and covers the other 835 (the canceller's lane products
+  among them) by 64 random runs of 20,000 cycles. The project's equivalence
+  job proves the routed netlist equal to the RTL at every output and macro
+  pin (signoff6), with the scan enable held low and glitches and crossings
+  left to sign-off's crossing check. The scan path itself is exercised by
+  the scan shift simulation, which shifts a pattern through both chains.
 - Five mutants survive, with reasons in the verification plan.
 - Hold at the fast corner has 13 ps at the worst end, into the
   autocorrelation RAM.
