@@ -163,21 +163,33 @@ must show the fix.
        from the decided levels and trained by LMS. The model then makes 0
        of 200 errors in the carrier run at orders 8, 10 and 12, and no bench
        run gets worse (839 errors in all runs, against 2,515). Its cost is
-       estimated at about 4,200 cells (equalizer 3,500, solver 650), more
-       than the room below the 64,000-cell ceiling once the estimates'
-       usual growth at synthesis is counted (60,452 cells at synthesis,
-       3,548 below the ceiling, against about 7,000 for the change at the
-       growth of 1.7 times that the units showed). Its reduced forms either
-       remain over the ceiling (frozen decision feedback, about 3,100
-       cells estimated) or drop the noise-predictive feedback that the
-       specification requires. Three designs have been tried: the planned
-       structure in the RTL (175 of 200 wrong), and two in the model that
-       decode the carrier run, the least-squares filters (which need a
-       solve of 14 complex taps over the preamble, a second solver that
-       the plan does not have) and the preset filters (over the cell
-       ceiling). The RTL is frozen with the goal open at 175 of 200; a
-       change after the freeze comes as an ECO with its own sign-off
-       configuration.
+       estimated at about 4,200 cells (equalizer 3,500, solver 650). The
+       units grew by about 1.7 times from their estimates at synthesis,
+       which puts the change at about 7,000 cells. The ceiling counts logic
+       cells, buffers and ties aside, as sign-off's size check does: the
+       frozen RTL has 57,513, which leaves 6,487 below 64,000. The change
+       therefore fits at its estimate and misses by about 500 cells at
+       the growth that the units showed. (Sign-off's own bar is 96,000,
+       1.5 times the locked figure, which it reads as the planned size.)
+       The reduced form with frozen decision feedback, about 3,100 cells
+       estimated and 5,300 at that growth, fits below the ceiling; the
+       study gives no error count for it. The other reduced forms drop the
+       noise-predictive feedback that the specification requires. The
+       freeze decision was taken on the count with buffers and ties
+       (60,452, so 3,548 below the ceiling), which made both forms look
+       over it. At the fixed outline the change would raise the placed
+       utilization from 55.5% to about 59% (7,000 cells at the 16 um2 that
+       a placed cell takes on average), most of it in the channel, whose
+       placement density is 58.8% against its 60% budget. Three designs
+       have been tried: the planned structure in the RTL (175 of 200
+       wrong), and two in the model that decode the carrier run, the
+       least-squares filters (which need a solve of 14 complex taps over
+       the preamble, a second solver that the plan does not have) and the
+       preset filters (at the ceiling, as above). The RTL is frozen with
+       the goal open at 175 of 200. The preset filters, or their reduced
+       form once its errors are known, are the candidate for a change after
+       the freeze, which comes as an ECO with its own sign-off
+       configuration and design review.
      - Testbench run with a strong carrier, decisions against transmitted
        symbols.
    * - S2

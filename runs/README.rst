@@ -136,3 +136,11 @@ routing, and DRC the markers that detailed routing leaves.
      - as signoff4
      - 0 router markers; DRC clean
      - as signoff4
+   * - :doc:`routing1`
+     - sign-off's routing group alone, on the signoff6 layout
+     - not run
+     - not run
+     - not run
+     - as signoff4
+     - 0 router markers
+     - as signoff4

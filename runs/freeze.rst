@@ -48,4 +48,9 @@ at 175 of 200 and stays listed in ``signoff/pending``. The structure that
 meets it in the model, filters preset from the canceller's taps, is
 estimated above the 64,000-cell ceiling, and its reduced forms either stay
 above it or drop the noise-predictive feedback that the specification
-requires. Five mutants survive, with reasons in the verification plan.
+requires. That judgement counted all cells (60,452). Sign-off's size check
+counts logic cells, buffers and ties aside (57,513), which leaves 6,487
+below the ceiling: the change fits at its estimate of 4,200 cells and misses
+by about 500 at the growth of 1.7 times that the units showed, and the
+reduced form with frozen decision feedback fits. Design review S1 gives the
+corrected figures. Five mutants survive, with reasons in the verification plan.

@@ -51,7 +51,7 @@ routed netlist equal to the RTL.
 | Macro clock lead over read registers | 0.2 to 0.4 ns | 0.27 to 0.39 ns for every read register | own clock report (slow) |
 | Setup and hold, every mode and corner | no negative slack | +0.335 ns setup, +0.013 ns hold | signoff4 `slack` |
 | Decision feedback subtract-and-slice | one cycle | one cycle in the RTL | equalizer chapter |
-| Cells | about 32,000 (ceiling 64,000) | 57,513 logic, 60,429 all at synthesis, order 8; 70,704 placed | signoff4 `size` |
+| Cells | about 32,000 (ceiling 64,000) | 57,513 logic (sign-off's bar 96,000), 60,429 all at synthesis, order 8; 70,704 placed | signoff4 `size` |
 | Utilization at freeze | 52% | 51.96% at synthesis (55.5% after layout) | [runs/freeze](runs/freeze.rst), signoff4 |
 | Die | fixed at freeze | 2,540 x 2,540 um, 6,451,600 um2 | signoff4 `goals` |
 | Placement density | channel 60%, bands 50% | channel 58.8%, north 48.0%, south 11.5% | detailed placement of the final layout (`brx_placement.rpt`) |
@@ -79,15 +79,20 @@ the routed netlist. `make signoff` rebuilds all of it from a clean checkout.
 Open, each listed in `signoff/pending` or in the run records:
 
 - Under a strong carrier at band centre, 64-QAM decisions are wrong (design
-  review S1, 175 of 200). Three designs were tried; the one that decodes the
-  run in the model is estimated above the 64,000-cell ceiling, so the RTL is
-  frozen with the goal open, and a fix would come as an ECO.
+  review S1, 175 of 200). Three designs were tried. The one that decodes the
+  run in the model, filters preset from the canceller's taps, was judged
+  above the 64,000-cell ceiling at the freeze on the count with buffers and
+  ties. On the logic-cell count that sign-off's size check takes it fits at
+  its estimate (4,200 cells, against 6,487 left) and misses by about 500 at
+  the growth that the units showed at synthesis; a reduced form fits. The
+  RTL is frozen with the goal open, and the fix would come as an ECO.
 - No order in the accepted range reaches the planned 32,000 cells. The order
   is 8, the nearest, and the planned size is corrected to about 58,000 logic
   cells.
 - Sign-off's top-layer check counts the 62 bond pads (the ports, on
   TopMetal2) as signal wiring above Metal5 (a `tool:` row, retried on
-  signoff 1.6d in signoff4, signoff5 and signoff6); the project's own layer
+  signoff 1.6d in signoff4, signoff5, signoff6 and
+  [runs/routing1](runs/routing1.rst)); the project's own layer
   check shows no signal wire above Metal5.
 - Sign-off's own comparison of the netlist with the RTL proves 7,371 of
   8,206 registers and covers the other 835 (the canceller's lane products
