@@ -84,8 +84,9 @@ Open, each listed in `signoff/pending` or in the run records:
   above the 64,000-cell ceiling at the freeze on the count with buffers and
   ties. On the logic-cell count that sign-off's size check takes it fits at
   its estimate (4,200 cells, against 6,487 left) and misses by about 500 at
-  the growth that the units showed at synthesis; a reduced form fits. The
-  RTL is frozen with the goal open, and the fix would come as an ECO.
+  the growth that the units showed at synthesis. A reduced form with frozen
+  decision feedback fits, but its errors were never counted. The RTL is
+  frozen with the goal open, and the fix would come as an ECO.
 - No order in the accepted range reaches the planned 32,000 cells. The order
   is 8, the nearest, and the planned size is corrected to about 58,000 logic
   cells.
