@@ -453,6 +453,11 @@ on a broken copy of its input, to show that it fails.
        inverter
      - fails, not equivalent (exit 1)
 
+No flat timing check across a hierarchy is run. ``brx_chip`` is one flat
+level, so sign-off's timing of the die in every mode and corner, on its
+own extraction, is already the flat timing, and sign-off reports its
+``levels`` check as not applicable.
+
 Surviving mutants
 -----------------
 
