@@ -219,6 +219,79 @@ alignment, and at most eight words ahead of it in the FIFO, one slot of six
 cycles each. A run that reads a counter of 0 or 0xFFFF, or a sample count
 that did not advance, fails instead of printing the figure.
 
+Decisions against the transmitted symbols
+-----------------------------------------
+
+The bench compares every soft decision with the model bit for bit, so the
+chip decides exactly as the model does. Only the ``carrier`` run also
+compares its 64-QAM burst with the transmitted symbols, and prints the
+count as ``transmitted_symbol_errors``, whose goal of none is missed (design
+review S1). The case generator counts the same for
+every burst that the model decodes, and prints it for each run
+(``python3 tests/gen_cases.py --order 8``). At order 8 the model, and
+therefore the chip, decides about half of the bench's payload symbols
+wrongly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Payload symbols
+     - Decided wrongly
+   * - ``basic``
+     - 720
+     - 445
+   * - ``qam64``
+     - 600
+     - 545
+   * - ``carrier``
+     - 300
+     - 175, all in the 64-QAM burst that the bench checks
+   * - ``workload``
+     - 1,040
+     - 955
+   * - ``throughput``
+     - 280
+     - 107
+   * - ``solver``
+     - 240
+     - 0
+   * - ``order``
+     - 400
+     - 33
+   * - ``bist``
+     - 120
+     - 5
+   * - ``resets``
+     - 400
+     - 0
+   * - ``long_gap``
+     - 200
+     - 151
+   * - ``protocol``
+     - 540
+     - 99
+   * - all runs
+     - 4,840
+     - 2,515
+
+A symbol counts as wrong when its I or Q soft decision lies half the level
+spacing or more from the transmitted level (for QPSK, when it is not on the
+transmitted side of zero). Most QPSK bursts are decided correctly. The
+exceptions are the two bursts of ``protocol`` that meet stale taps on
+purpose (41 and 49 of 60 wrong), channel 0 of ``basic``, which goes from 41
+wrong of 60 to none over its six bursts, and channel 1 of ``long_gap``,
+whose preamble has 8 symbols (65 of 100). The 16-QAM bursts have from none of 50 (in ``order``) to 54 of 60
+(in ``basic``) wrong, and
+every 64-QAM burst has nearly all of its decisions wrong (134 to 140 of
+150 in ``qam64``, 229 to 243 of 260 in ``workload``). Design review S1
+diagnoses the ``carrier`` run: the canceller's response leaves
+intersymbol interference that the equalizer, trained by LMS from a centre
+tap over a preamble of 16 to 32 symbols, does not remove. The other runs
+were not diagnosed one by one. The preset filters of S1 left 839 of these
+decisions wrong in the model. The specification sets no error rate, and
+no limit or goal but the ``carrier`` goal judges these figures.
+
 Model composition
 -----------------
 

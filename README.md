@@ -87,6 +87,13 @@ Open, each listed in `signoff/pending` or in the run records:
   the growth that the units showed at synthesis. A reduced form with frozen
   decision feedback fits, but its errors were never counted. The RTL is
   frozen with the goal open, and the fix would come as an ECO.
+- Beyond that goal the receiver decodes poorly. Over all the bench's runs
+  the model, which the chip matches bit for bit, decides 2,515 of 4,840
+  payload symbols wrongly: most QPSK bursts are right, but 16-QAM bursts
+  have up to 90% and every 64-QAM burst nearly all of its decisions wrong
+  (verification plan, Decisions against the transmitted symbols). No limit
+  or goal but the carrier goal judges this. The preset filters of S1 left
+  839 wrong in the model.
 - No order in the accepted range reaches the planned 32,000 cells. The order
   is 8, the nearest, and the planned size is corrected to about 58,000 logic
   cells.
