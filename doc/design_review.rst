@@ -186,10 +186,14 @@ must show the fix.
        least-squares filters (which need a solve of 14 complex taps over
        the preamble, a second solver that the plan does not have) and the
        preset filters (at the ceiling, as above). The RTL is frozen with
-       the goal open at 175 of 200. The preset filters, or their reduced
-       form once its errors are known, are the candidate for a change after
-       the freeze, which comes as an ECO with its own sign-off
-       configuration and design review.
+       the goal open at 175 of 200. The other runs fail the same way:
+       2,515 of 4,840 decisions are wrong in all runs, and 722 with
+       least-squares filters of 8 feedforward and 2 feedback taps in
+       floating point (verification plan, Decisions against the
+       transmitted symbols). The preset filters, or their reduced form
+       once its errors are known, are the candidate for a change after the
+       freeze, which comes as an ECO with its own sign-off configuration
+       and design review.
      - Testbench run with a strong carrier, decisions against transmitted
        symbols.
    * - S2

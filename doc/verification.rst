@@ -281,16 +281,50 @@ transmitted side of zero). Most QPSK bursts are decided correctly. The
 exceptions are the two bursts of ``protocol`` that meet stale taps on
 purpose (41 and 49 of 60 wrong), channel 0 of ``basic``, which goes from 41
 wrong of 60 to none over its six bursts, and channel 1 of ``long_gap``,
-whose preamble has 8 symbols (65 of 100). The 16-QAM bursts have from none of 50 (in ``order``) to 54 of 60
-(in ``basic``) wrong, and
-every 64-QAM burst has nearly all of its decisions wrong (134 to 140 of
-150 in ``qam64``, 229 to 243 of 260 in ``workload``). Design review S1
+whose preamble has 8 symbols (65 of 100). The 16-QAM bursts have from none
+of 50 (in ``order``) to 54 of 60 (in ``basic``) wrong, and every 64-QAM
+burst has nearly all of its decisions wrong (134 to 140 of 150 in
+``qam64``, 229 to 243 of 260 in ``workload``). Design review S1
 diagnoses the ``carrier`` run: the canceller's response leaves
 intersymbol interference that the equalizer, trained by LMS from a centre
-tap over a preamble of 16 to 32 symbols, does not remove. The other runs
-were not diagnosed one by one. The preset filters of S1 left 839 of these
-decisions wrong in the model. The specification sets no error rate, and
-no limit or goal but the ``carrier`` goal judges these figures.
+tap over a preamble of 16 to 32 symbols, does not remove.
+
+``tests/decision_probe.py`` shows that the same holds in every run. It takes
+each burst's canceled samples from the model and decides them in floating
+point with the equalizer's feedforward window (8 taps at two samples a
+symbol) and two taps of feedback from the decisions, in two ways. Taps
+solved by least squares over the preamble leave 722 of the 4,840 symbols
+wrong, and 615 of those are in ``workload`` and 81 in ``long_gap``, the two
+runs whose ingress drives burst samples to the limits of the 10-bit input
+(last column, in words on both channels). The same filters trained by
+normalized LMS from the centre tap, close to the way the equalizer trains,
+leave 2,421
+wrong, about as many as the model:
+
+.. code-block:: text
+
+    run           symbols   model      ls    nlms  clipped input
+    basic             720     445      18     291  0 of 1824
+    qam64             600     545       1     530  0 of 1392
+    carrier           300     175       6     180  0 of 680
+    workload         1040     955     615     967  136 of 2208
+    throughput        280     107       0     108  0 of 624
+    solver            240       0       0       0  0 of 608
+    order             400      33       0      98  0 of 1056
+    bist              120       5       0       0  0 of 559
+    resets            400       0       0       0  0 of 2026
+    long_gap          200     151      81     148  33 of 448
+    protocol          540      99       1      99  0 of 1337
+    all              4840    2515     722    2421
+
+The feedforward and feedback structure therefore suffices where the input
+does not clip (26 wrong of the other runs' 3,600 symbols), and training from
+a centre tap within the preamble is what fails. The likely reason is the
+canceller's notch, which spreads the eigenvalues of the input's correlation
+and so slows LMS; that spread was not measured. The preset filters of S1
+left 839 of these decisions wrong in the model. The specification sets no
+error rate, and no limit or goal but the ``carrier`` goal judges these
+figures.
 
 Model composition
 -----------------

@@ -92,8 +92,12 @@ Open, each listed in `signoff/pending` or in the run records:
   payload symbols wrongly: most QPSK bursts are right, but 16-QAM bursts
   have up to 90% and every 64-QAM burst nearly all of its decisions wrong
   (verification plan, Decisions against the transmitted symbols). No limit
-  or goal but the carrier goal judges this. The preset filters of S1 left
-  839 wrong in the model.
+  or goal but the carrier goal judges this. A floating-point probe on the
+  same canceled samples shows the cause: the same feedforward window with
+  two decision-feedback taps, solved by least squares over the preamble,
+  leaves 722 wrong, nearly all in the two runs whose input clips, while
+  LMS training from the centre tap leaves 2,421. The preset filters of S1
+  left 839 wrong in the model.
 - No order in the accepted range reaches the planned 32,000 cells. The order
   is 8, the nearest, and the planned size is corrected to about 58,000 logic
   cells.
