@@ -144,56 +144,46 @@ must show the fix.
        the -22 dB that 64-QAM needs. A bench that compares only with the
        model still passes.
      - serious
-     - Open. In the model, six symbol-spaced decision-feedback taps beside
-       the noise predictor, loaded with least-squares filters and frozen,
-       decode every ingress burst of the bench without error, so the
-       structure suffices. LMS from a centre-tap start cannot reach those
-       filters within a preamble (the carrier run's canceller leaves an
-       on-time response of 0.42 and a first postcursor of -0.58), so the
-       fix also needs a least-squares solve of the 14 complex filter taps
-       over the preamble and a preamble of more than 14 symbols. Both change
-       the equalizer's setup unit and its lag budget and wait for their own
-       review. The testbench reports the decision errors of the carrier run
-       against the transmitted symbols (175 of 200 at order 8).
-       A second model study presets the filters from the canceller's taps
-       instead: the feedforward filter starts as the first four terms of the
-       prediction-error filter's inverse, scaled by the preamble gain, and
-       six decision-feedback taps start from the remaining postcursors and
-       the pulse's values at 0.5 and 1.5 symbols, formed by shift and add
-       from the decided levels and trained by LMS. The model then makes 0
-       of 200 errors in the carrier run at orders 8, 10 and 12, and no bench
-       run gets worse (839 errors in all runs, against 2,515). Its cost is
-       estimated at about 4,200 cells (equalizer 3,500, solver 650). The
-       units grew by about 1.7 times from their estimates at synthesis,
-       which puts the change at about 7,000 cells. The ceiling counts logic
-       cells, buffers and ties aside, as sign-off's size check does: the
-       frozen RTL has 57,513, which leaves 6,487 below 64,000. The change
-       therefore fits at its estimate and misses by about 500 cells at
-       the growth that the units showed. (Sign-off's own bar is 96,000,
-       1.5 times the locked figure, which it reads as the planned size.)
-       The reduced form with frozen decision feedback, about 3,100 cells
-       estimated and 5,300 at that growth, fits below the ceiling; the
-       study gives no error count for it. The other reduced forms drop the
-       noise-predictive feedback that the specification requires. The
-       freeze decision was taken on the count with buffers and ties
-       (60,452, so 3,548 below the ceiling), which made both forms look
-       over it. At the fixed outline the change would raise the placed
-       utilization from 55.5% to about 59% (7,000 cells at the 16 um2 that
-       a placed cell takes on average), most of it in the channel, whose
-       placement density is 58.8% against its 60% budget. Three designs
-       have been tried: the planned structure in the RTL (175 of 200
-       wrong), and two in the model that decode the carrier run, the
-       least-squares filters (which need a solve of 14 complex taps over
-       the preamble, a second solver that the plan does not have) and the
-       preset filters (at the ceiling, as above). The RTL is frozen with
-       the goal open at 175 of 200. The other runs fail the same way:
-       2,515 of 4,840 decisions are wrong in all runs, and 722 with
-       least-squares filters of 8 feedforward and 2 feedback taps in
-       floating point (verification plan, Decisions against the
-       transmitted symbols). The preset filters, or their reduced form
-       once its errors are known, are the candidate for a change after the
-       freeze, which comes as an ECO with its own sign-off configuration
-       and design review.
+     - Open. The planned structure leaves 175 of 200 decisions of the
+       carrier run's 64-QAM burst wrong at order 8, and 2,515 of 4,840 in
+       all runs. The decision probe (verification plan, Decisions against
+       the transmitted symbols) finds two causes. The noise predictor cannot
+       stand in for decision feedback on this response: with both filters
+       fitted by least squares over the preamble the carrier run still has
+       214 of 300 wrong. And LMS from a centre tap does not reach usable
+       filters within a preamble of 16 to 32 symbols, while least squares
+       with two feedback taps on the decisions leaves 6. A preset that needs
+       no solve does as well as least squares: the feedforward filter starts
+       as the first two terms of the inverse of the canceller's filter
+       (minus the first canceller tap on the sample before the on-time
+       tap), scaled by the gain that its output shows over the preamble,
+       and six feedback taps start from the canceller's response after that
+       filter, sampled by the transmit pulse. In floating point it leaves 0
+       of 300 wrong in the carrier run and 723 of 4,840 in all runs. The
+       change for an ECO after the freeze has three parts. The equalizer
+       gains six decision-feedback taps per channel beside the noise
+       predictor, held in flops, applied and updated by shift and add from
+       the decided levels, with the feedforward and feedback taps trained
+       on the error ahead of the predictor. The setup unit reads the
+       canceller's taps, forms the second feedforward tap and the feedback
+       taps (pulse values at whole and half symbols as constants), and
+       measures the gain on the filtered on-time samples, which takes a
+       second estimation pass over the samples between. The canceller
+       holds back new taps while a burst of the channel still waits for its
+       setup, so that the taps read are the ones the burst was canceled
+       with. Estimated at 2,500 to 3,500 cells (456 flops, two complex
+       shift-and-add multipliers shared by the channels, a tap multiplexer
+       and the setup steps), or 4,300 to 6,000 at the growth of 1.7 that the
+       units showed at synthesis, against 6,487 logic cells left below the
+       64,000-cell ceiling (57,513 at synthesis, counted as sign-off's size
+       check counts, buffers and ties aside). At the fixed outline the
+       placed utilization would rise from 55.5% to about 58%, most of it in
+       the channel, whose placement density is 58.8% against its 60% budget.
+       Not yet known: the decisions in fixed point, and the effect of the
+       noise predictor, which the specification keeps and the probe leaves
+       out. Earlier model studies of this finding, whose scripts are not in
+       the repository, are replaced by the probe. The RTL is frozen with
+       the goal open.
      - Testbench run with a strong carrier, decisions against transmitted
        symbols.
    * - S2

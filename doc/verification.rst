@@ -289,42 +289,74 @@ diagnoses the ``carrier`` run: the canceller's response leaves
 intersymbol interference that the equalizer, trained by LMS from a centre
 tap over a preamble of 16 to 32 symbols, does not remove.
 
-``tests/decision_probe.py`` shows that the same holds in every run. It takes
-each burst's canceled samples from the model and decides them in floating
-point with the equalizer's feedforward window (8 taps at two samples a
-symbol) and two taps of feedback from the decisions, in two ways. Taps
-solved by least squares over the preamble leave 722 of the 4,840 symbols
-wrong, and 615 of those are in ``workload`` and 81 in ``long_gap``, the two
-runs whose ingress drives burst samples to the limits of the 10-bit input
-(last column, in words on both channels). The same filters trained by
-normalized LMS from the centre tap, close to the way the equalizer trains,
-leave 2,421
-wrong, about as many as the model:
+``tests/decision_probe.py`` shows that the same holds in every run and
+finds the cause. It takes each burst's canceled samples from the model and
+decides them in floating point with the equalizer's feedforward window
+(8 taps at two samples a symbol) and four kinds of feedback and training:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Feedback
+     - Taps
+   * - ``ls``
+     - two taps on the past decisions
+     - solved by least squares over the preamble, then held
+   * - ``nlms``
+     - two taps on the past decisions
+     - normalized LMS from the centre tap, close to the way the equalizer
+       trains
+   * - ``np``
+     - the equalizer's own noise predictor, two taps on the past
+       feedforward errors
+     - least squares over the preamble for both filters, alternating
+       between them in 20 rounds, then held
+   * - ``preset``
+     - six taps on the past decisions
+     - preset from the canceller's taps as the burst opens, then
+       normalized LMS over preamble and payload
+
+The preset takes the first two terms of the inverse of the canceller's
+prediction-error filter as the feedforward filter (the on-time tap and
+minus the first canceller tap on the sample before it), scales it by the
+gain that its output shows over the preamble, and sets each feedback tap
+to the canceller's response after that filter, sampled by the transmit
+pulse at that many symbols. The last column counts the burst words whose I
+or Q sits at the limit of the 10-bit input, on both channels
+(``python3 tests/decision_probe.py --out DIR``, about 3 s):
 
 .. code-block:: text
 
-    run           symbols   model      ls    nlms  clipped input
-    basic             720     445      18     291  0 of 1824
-    qam64             600     545       1     530  0 of 1392
-    carrier           300     175       6     180  0 of 680
-    workload         1040     955     615     967  136 of 2208
-    throughput        280     107       0     108  0 of 624
-    solver            240       0       0       0  0 of 608
-    order             400      33       0      98  0 of 1056
-    bist              120       5       0       0  0 of 559
-    resets            400       0       0       0  0 of 2026
-    long_gap          200     151      81     148  33 of 448
-    protocol          540      99       1      99  0 of 1337
-    all              4840    2515     722    2421
+    run           symbols   model      ls    nlms      np  preset  clipped input
+    basic             720     445      18     291      85      66  0 of 1824
+    qam64             600     545       1     530     540      14  0 of 1392
+    carrier           300     175       6     180     214       0  0 of 680
+    workload         1040     955     615     967     959     513  136 of 2208
+    throughput        280     107       0     108      94       0  0 of 624
+    solver            240       0       0       0       0       0  0 of 608
+    order             400      33       0      98       1       0  0 of 1056
+    bist              120       5       0       0       1       0  0 of 559
+    resets            400       0       0       0       0       0  0 of 2026
+    long_gap          200     151      81     148     133     118  33 of 448
+    protocol          540      99       1      99      17      12  0 of 1337
+    all              4840    2515     722    2421    2044     723
 
-The feedforward and feedback structure therefore suffices where the input
-does not clip (26 wrong of the other runs' 3,600 symbols), and training from
-a centre tap within the preamble is what fails. The likely reason is the
-canceller's notch, which spreads the eigenvalues of the input's correlation
-and so slows LMS; that spread was not measured. The preset filters of S1
-left 839 of these decisions wrong in the model. The specification sets no
-error rate, and no limit or goal but the ``carrier`` goal judges these
-figures.
+Both the structure and the training fall short. With two feedback taps
+on the decisions, least squares over the preamble decodes every run whose
+input does not clip (26 wrong of the other runs' 3,600 symbols), while LMS
+from the centre tap leaves about as many wrong as the model. The noise
+predictor of the specification cannot stand in for those feedback taps:
+even with both filters fitted over the preamble it leaves 540 of the 600
+64-QAM decisions of ``qam64`` wrong, because the canceller's response
+leaves a feedforward error that two predictor taps do not whiten. The
+preset needs no solve. It leaves 723 wrong in total, as least squares
+does, 92 of them in the runs without clipping (66 in ``basic``, 14 in
+``qam64`` and 12 in ``protocol``, against 26 for least squares) and none in
+``carrier``. The errors left in ``workload`` and ``long_gap`` come mostly
+from the clipped input, which no filter undoes. The specification sets no error rate, and
+no limit or goal but the ``carrier`` goal judges these figures. Design
+review S1 describes the change to the equalizer that the preset calls for.
 
 Model composition
 -----------------

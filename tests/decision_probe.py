@@ -10,10 +10,13 @@ sys.path.insert(0, str(ROOT))
 sys.path.insert(0, str(ROOT / "tests"))
 
 import gen_cases
+from model import chip
 from model import equalizer as eq
 
 FFE_TAPS = 8
 FEEDBACK_TAPS = 2
+PRESET_FEEDBACK_TAPS = 6
+TAP_UNIT = 2048
 
 # the equalizer's own window: symbol k meets samples 2k+3 down to 2k-4
 NEWEST_SAMPLE = 3
@@ -67,6 +70,74 @@ def normalized_lms(samples, symbols, pre_len, modulation, step=0.5):
     return decide(samples, symbols, pre_len, modulation, taps, step, scale)
 
 
+# the equalizer's own structure: z = y + c1 v(k-1) + c2 v(k-2), v = y - d
+def noise_predictive(samples, symbols, pre_len, modulation, rounds=20):
+    count = len(symbols)
+    window = numpy.array([regressor(samples, symbols, k)[:FFE_TAPS] for k in range(count)])
+
+    def delayed(values, lag):
+        return numpy.concatenate([numpy.zeros((lag,) + values.shape[1:], dtype=complex), values[:len(values) - lag]])
+
+    predictor = numpy.zeros(2, dtype=complex)
+    known = symbols[:pre_len]
+    for _ in range(rounds):
+        rows = window[:pre_len] + sum(predictor[j] * delayed(window, j + 1)[:pre_len] for j in range(2))
+        target = known + sum(predictor[j] * delayed(symbols, j + 1)[:pre_len] for j in range(2))
+        taps = numpy.linalg.lstsq(rows, target, rcond=None)[0]
+        error = window[:pre_len] @ taps - known
+        history = numpy.stack([delayed(error, 1), delayed(error, 2)], 1)
+        predictor = numpy.linalg.lstsq(history, -error, rcond=None)[0]
+
+    decided = list(known)
+    errors = [complex(value) for value in window[:pre_len] @ taps - known]
+    wrong = 0
+    for k in range(pre_len, count):
+        y = window[k] @ taps
+        decision = slice_symbol(y + predictor[0] * errors[-1] + predictor[1] * errors[-2], modulation)
+        decided.append(decision)
+        errors.append(y - decision)
+        wrong += int(decision != symbols[k])
+    return wrong
+
+
+# feedforward filter from the first two terms of the canceller's inverse, with
+# the gain measured on its output over the preamble; feedback taps from the
+# canceller's response after that filter, sampled by the transmit pulse
+def preset(samples, symbols, pre_len, modulation, canceller, step=0.5, payload_step=0.1):
+    error_filter = numpy.array([1.0] + list(canceller))
+    inverse = numpy.array([1.0, -error_filter[1]])
+    response = numpy.convolve(inverse, error_filter)
+    feedback = numpy.array([sum(response[m] * gen_cases.pulse(i - m / 2) for m in range(1, len(response)))
+                            for i in range(1, PRESET_FEEDBACK_TAPS + 1)])
+
+    def row(k, decided):
+        window = [samples[2 * k + NEWEST_SAMPLE - j] if 0 <= 2 * k + NEWEST_SAMPLE - j < len(samples) else 0
+                  for j in range(FFE_TAPS)]
+        past = [decided[k - i] if k - i >= 0 else 0 for i in range(1, PRESET_FEEDBACK_TAPS + 1)]
+        return numpy.array(window + past, dtype=complex)
+
+    taps = numpy.zeros(FFE_TAPS + PRESET_FEEDBACK_TAPS, dtype=complex)
+    taps[NEWEST_SAMPLE:NEWEST_SAMPLE + 2] = inverse
+    filtered = numpy.array([row(k, symbols)[:FFE_TAPS] @ taps[:FFE_TAPS] for k in range(pre_len)])
+    gain = numpy.vdot(symbols[:pre_len], filtered) / numpy.vdot(symbols[:pre_len], symbols[:pre_len])
+    taps[:FFE_TAPS] /= gain
+    taps[FFE_TAPS:] = -feedback
+
+    decided = list(symbols[:pre_len])
+    wrong = 0
+    for k in range(len(symbols)):
+        x = row(k, decided if k >= pre_len else symbols)
+        z = x @ taps
+        if k < pre_len:
+            decision = symbols[k]
+        else:
+            decision = slice_symbol(z, modulation)
+            decided.append(decision)
+            wrong += int(decision != symbols[k])
+        taps = taps + (step if k < pre_len else payload_step) * (decision - z) * numpy.conj(x) / numpy.vdot(x, x).real
+    return wrong
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--order", type=int, default=8)
@@ -74,7 +145,7 @@ def main():
     parser.add_argument("--out", type=Path, default=Path("build/decision_probe"))
     arguments = parser.parse_args()
 
-    totals = [0, 0, 0, 0]
+    totals = [0] * 6
     by_run = {}
 
     def count(bursts, plans):
@@ -86,8 +157,10 @@ def main():
             symbols = numpy.array([complex(i, q) for i, q in plan.symbols])[:plan.pre_len + len(burst.symbols)]
             figures = [len(burst.symbols), gen_cases.decision_errors(burst, plan),
                        least_squares(samples, symbols, plan.pre_len, plan.modulation),
-                       normalized_lms(samples, symbols, plan.pre_len, plan.modulation)]
-            row = by_run.setdefault(current[0], [0, 0, 0, 0])
+                       normalized_lms(samples, symbols, plan.pre_len, plan.modulation),
+                       noise_predictive(samples, symbols, plan.pre_len, plan.modulation),
+                       preset(samples, symbols, plan.pre_len, plan.modulation, burst.canceller_taps)]
+            row = by_run.setdefault(current[0], [0] * 6)
             for index, figure in enumerate(figures):
                 row[index] += figure
                 totals[index] += figure
@@ -101,6 +174,17 @@ def main():
         clipping[current[0]] = (at_limit, len(burst_words))
         return words
 
+    # the canceller's taps as each burst opens, which stay in force to its end
+    def word(self, chan, i, q, gate, strobes):
+        before = self.open[chan]
+        chip_word(self, chan, i, q, gate, strobes)
+        burst = self.open[chan]
+        if burst is not None and burst is not before:
+            burst.canceller_taps = [complex(tap_i, tap_q) / TAP_UNIT
+                                    for tap_i, tap_q in self.cancel.taps[chan][:self.cancel.order]]
+
+    chip_word = chip.Chip.word
+    chip.Chip.word = word
     summary = gen_cases.decision_summary
     gen_cases.decision_summary = count
     stream_render = gen_cases.Stream.render
@@ -111,8 +195,8 @@ def main():
         current[0] = name
         gen_cases.generate(name, arguments.order, arguments.out)
 
-    widths = (9, 8, 8, 8)
-    print(f"{'run':<12}{'symbols':>9}{'model':>8}{'ls':>8}{'nlms':>8}  clipped input")
+    widths = (9, 8, 8, 8, 8, 8)
+    print(f"{'run':<12}{'symbols':>9}{'model':>8}{'ls':>8}{'nlms':>8}{'np':>8}{'preset':>8}  clipped input")
     for name, row in by_run.items():
         at_limit, burst_words = clipping[name]
         print(f"{name:<12}" + "".join(f"{figure:>{width}}" for figure, width in zip(row, widths))

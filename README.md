@@ -79,25 +79,22 @@ the routed netlist. `make signoff` rebuilds all of it from a clean checkout.
 Open, each listed in `signoff/pending` or in the run records:
 
 - Under a strong carrier at band centre, 64-QAM decisions are wrong (design
-  review S1, 175 of 200). Three designs were tried. The one that decodes the
-  run in the model, filters preset from the canceller's taps, was judged
-  above the 64,000-cell ceiling at the freeze on the count with buffers and
-  ties. On the logic-cell count that sign-off's size check takes it fits at
-  its estimate (4,200 cells, against 6,487 left) and misses by about 500 at
-  the growth that the units showed at synthesis. A reduced form with frozen
-  decision feedback fits, but its errors were never counted. The RTL is
-  frozen with the goal open, and the fix would come as an ECO.
-- Beyond that goal the receiver decodes poorly. Over all the bench's runs
-  the model, which the chip matches bit for bit, decides 2,515 of 4,840
-  payload symbols wrongly: most QPSK bursts are right, but 16-QAM bursts
-  have up to 90% and every 64-QAM burst nearly all of its decisions wrong
-  (verification plan, Decisions against the transmitted symbols). No limit
-  or goal but the carrier goal judges this. A floating-point probe on the
-  same canceled samples shows the cause: the same feedforward window with
-  two decision-feedback taps, solved by least squares over the preamble,
-  leaves 722 wrong, nearly all in the two runs whose input clips, while
-  LMS training from the centre tap leaves 2,421. The preset filters of S1
-  left 839 wrong in the model.
+  review S1, 175 of 200). Beyond that goal the receiver decodes poorly:
+  over all the bench's runs the model, which the chip matches bit for bit,
+  decides 2,515 of 4,840 payload symbols wrongly. Most QPSK bursts are
+  right, but 16-QAM bursts have up to 90% and every 64-QAM burst nearly all
+  of its decisions wrong (verification plan, Decisions against the
+  transmitted symbols). No limit or goal but the carrier goal judges this.
+  A floating-point probe on the same canceled samples finds two causes: the
+  noise predictor cannot stand in for feedback taps on the decisions (2,044
+  wrong even with filters fitted by least squares), and LMS from a centre
+  tap does not converge within a preamble (2,421 wrong, against 722 with
+  two feedback taps solved by least squares). Filters preset from the
+  canceller's taps, with six feedback taps, leave 723 wrong and none in the
+  carrier run, nearly all of the rest where the input clips. That preset is
+  the candidate for an ECO (about 2,500 to 3,500 cells estimated, 4,300 to
+  6,000 at the growth seen at synthesis, against 6,487 left below the
+  ceiling). The RTL is frozen with the goal open.
 - No order in the accepted range reaches the planned 32,000 cells. The order
   is 8, the nearest, and the planned size is corrected to about 58,000 logic
   cells.
