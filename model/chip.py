@@ -212,7 +212,8 @@ class Chip:
 
     def finish_burst(self, burst):
         burst.end_word = self.word_index
-        burst.symbols = self.equalizer.equalize_burst(burst.samples, burst.preamble, burst.cfg)
+        burst.symbols = self.equalizer.equalize_burst(burst.samples, burst.preamble, burst.cfg,
+                                                      burst.canceller_taps)
         for soft_i, soft_q in burst.symbols:
             if not (-127 <= soft_i <= 127 and -127 <= soft_q <= 127):
                 raise ValueError("equalizer model gave a soft decision outside -127..127")
@@ -230,6 +231,8 @@ class Chip:
                 raise RuntimeError(f"canceller model opened a second burst on channel {chan}")
             burst = Burst(chan, self.word_index, self.epoch, self.preamble(chan),
                           self.eq_cfg[chan], result["stale"])
+            burst.canceller_taps = [tap if lag < self.cancel.order else (0, 0)
+                                    for lag, tap in enumerate(self.cancel.taps[chan])]
             self.open[chan] = burst
             self.bursts.append(burst)
             if result["stale"]:

@@ -9,14 +9,23 @@ TAP_FRACTION = 13
 FFE_TAPS = 8
 CENTRE_TAP = 3
 NP_TAPS = 2
-FFE_STEP_BASE = 12
+FFE_STEP_BASE = -9
+FFE_STEP_MIN = 11
+FFE_STEP_MAX = 25
 NP_STEP_BASE = 6
-TRAINING_GEAR = 2
+TRAINING_GEAR = 3
 SHIFT_OFFSET = -5
 SHIFT_MIN = -8
 SHIFT_MAX = 7
 CENTRE_SHIFT = 14
 SAT = 32767
+FEEDBACK_TAPS = 6
+CANCELLER_FRACTION = 11
+LEVEL_SHIFT = 5
+FEEDBACK_STEP_OFFSET = 8
+# transmit pulse at 0.5, 1.5 and 2.5 symbols, times 1024
+PULSE_TAIL = ((1, 642), (3, -190), (5, 89))
+PULSE_SHIFT = 8
 
 QPSK = 0
 QAM16 = 1
@@ -80,24 +89,45 @@ def normalize_sample(x, shift):
     return sat16(x << -shift)
 
 
-def estimate(samples, preamble, pre_len):
-    """Preamble correlation and the centre tap.
+def cmul_round(a, b, shift):
+    product = cmul(a, b)
+    return (round_shift(product[0], shift), round_shift(product[1], shift))
 
-    Returns (centre_tap, sample_shift) with centre_tap an (I, Q) pair in
-    Q2.13 and sample_shift the right shift applied to every burst sample.
+
+def estimate(samples, preamble, pre_len, inverse):
+    """Preamble correlation of the filtered on-time samples and the centre tap.
+
+    The on-time sample s(2k) and the sample before it, s(2k - 1), are
+    correlated with the preamble separately, and the two sums are combined
+    with the second term of the canceller's inverse. Returns
+    (centre_tap, sample_shift) with centre_tap an (I, Q) pair in Q2.13 and
+    sample_shift the right shift applied to every burst sample.
     """
-    corr_i = 0
-    corr_q = 0
+    on_time = [0, 0]
+    before = [0, 0]
     energy = 0
     for k in range(pre_len):
-        x = (sat16(samples[2 * k][0]), sat16(samples[2 * k][1]))
         p = preamble[k]
+        x = (sat16(samples[2 * k][0]), sat16(samples[2 * k][1]))
         product = cmul(x, conj(p))
-        corr_i += product[0]
-        corr_q += product[1]
+        on_time[0] += product[0]
+        on_time[1] += product[1]
+        if k > 0:
+            x = (sat16(samples[2 * k - 1][0]), sat16(samples[2 * k - 1][1]))
+            product = cmul(x, conj(p))
+            before[0] += product[0]
+            before[1] += product[1]
         energy += cmul(p, conj(p))[0]
 
     corr_shift = 0
+    while not all(fits(value, 15) for value in on_time + before):
+        on_time = [value >> 1 for value in on_time]
+        before = [value >> 1 for value in before]
+        corr_shift += 1
+    term = cmul_round(inverse, before, CANCELLER_FRACTION)
+    corr_i = on_time[0] + term[0]
+    corr_q = on_time[1] + term[1]
+
     while not (fits(corr_i, 15) and fits(corr_q, 15)):
         corr_i >>= 1
         corr_q >>= 1
@@ -125,12 +155,48 @@ def estimate(samples, preamble, pre_len):
     return centre, sample_shift
 
 
-def equalize_burst(samples, preamble, cfg, trace=None):
-    """Soft decisions of one burst, one (I, Q) pair per payload symbol."""
+def feedback_preset(canceller_taps, inverse):
+    """Feedback taps in Q2.13 from the canceller's taps (Q4.11, lags 1 up).
+
+    The canceller's response after the two-term inverse is
+    r_m = a_m + h1 a_(m-1) (r_0 = 1, r_1 = 0). Tap i is minus the sum of r_2i
+    and the odd-lag terms weighted by the transmit pulse at i - m/2 symbols,
+    taken in ascending m with each subtraction saturated.
+    """
+    taps = [(0, 0)] * FEEDBACK_TAPS
+    lags = list(canceller_taps) + [(0, 0)]
+    for m in range(2, len(lags) + 1):
+        previous = cmul_round(inverse, lags[m - 2], CANCELLER_FRACTION)
+        response = (sat16(lags[m - 1][0] + previous[0]), sat16(lags[m - 1][1] + previous[1]))
+        if m % 2 == 0:
+            i = m // 2
+            if i <= FEEDBACK_TAPS:
+                taps[i - 1] = (sat16(taps[i - 1][0] - (response[0] << 2)),
+                               sat16(taps[i - 1][1] - (response[1] << 2)))
+            continue
+        for offset, weight in PULSE_TAIL:
+            term = (round_shift(response[0] * weight, PULSE_SHIFT),
+                    round_shift(response[1] * weight, PULSE_SHIFT))
+            for i in ((m - offset) // 2, (m + offset) // 2):
+                if 1 <= i <= FEEDBACK_TAPS:
+                    taps[i - 1] = (sat16(taps[i - 1][0] - term[0]), sat16(taps[i - 1][1] - term[1]))
+    return taps
+
+
+def level_of(d):
+    """Whole level of a decision in units of A, limited to -7..7."""
+    return tuple(max(-7, min(7, round_shift(part, 8))) for part in d)
+
+
+def equalize_burst(samples, preamble, cfg, canceller_taps, trace=None):
+    """Soft decisions of one burst, one (I, Q) pair per payload symbol.
+
+    canceller_taps are the canceller's taps a_1 up in Q4.11 as the burst
+    opened, zero above the order in force.
+    """
     settings = decode_cfg(cfg)
     modulation = settings["mod"]
     pre_len = settings["pre_len"]
-    ffe_step = settings["mu_ffe"] + FFE_STEP_BASE
     np_step = settings["mu_np"] + NP_STEP_BASE
 
     length = len(samples) & ~1
@@ -138,7 +204,17 @@ def equalize_burst(samples, preamble, cfg, trace=None):
     if symbols <= pre_len:
         return []
 
-    centre, shift = estimate(samples, preamble, pre_len)
+    inverse = (sat16(-canceller_taps[0][0]), sat16(-canceller_taps[0][1]))
+    centre, shift = estimate(samples, preamble, pre_len, inverse)
+
+    # step from the power of the samples between, to keep the loop gain
+    # independent of the canceller's response
+    power = 0
+    for k in range(1, pre_len + 1):
+        x = (sat16(samples[2 * k - 1][0]), sat16(samples[2 * k - 1][1]))
+        power += x[0] * x[0] + x[1] * x[1]
+    ffe_step = power.bit_length() - 2 * shift - pre_len.bit_length() + settings["mu_ffe"] + FFE_STEP_BASE
+    ffe_step = max(FFE_STEP_MIN, min(FFE_STEP_MAX, ffe_step))
 
     def sample(index):
         if index < 0 or index >= length:
@@ -148,9 +224,13 @@ def equalize_burst(samples, preamble, cfg, trace=None):
 
     ffe = [(0, 0)] * FFE_TAPS
     ffe[CENTRE_TAP] = centre
+    second = cmul_round(centre, inverse, CANCELLER_FRACTION)
+    ffe[CENTRE_TAP + 1] = (sat16(second[0]), sat16(second[1]))
+    feedback = feedback_preset(canceller_taps, inverse)
     noise = [(0, 0)] * NP_TAPS
     zero = (0, 0)
-    y1 = d1 = v1 = e1 = v2 = v3 = zero
+    t1 = d1 = u1 = e1 = u2 = u3 = zero
+    levels = [zero] * (FEEDBACK_TAPS + 1)
     result = []
 
     def update(tap, error, regressor, step):
@@ -158,13 +238,23 @@ def equalize_burst(samples, preamble, cfg, trace=None):
         return (sat16(tap[0] - round_shift(product[0], step)),
                 sat16(tap[1] - round_shift(product[1], step)))
 
+    def level_sum(first, last):
+        total = [0, 0]
+        for i in range(first, last + 1):
+            product = cmul(feedback[i - 1], levels[i - 1])
+            total[0] += product[0]
+            total[1] += product[1]
+        return (sat16(round_shift(total[0], LEVEL_SHIFT)), sat16(round_shift(total[1], LEVEL_SHIFT)))
+
     for k in range(symbols):
         # lms step from the previous symbol
         step = ffe_step - TRAINING_GEAR if k <= pre_len else ffe_step
         for j in range(FFE_TAPS):
-            ffe[j] = update(ffe[j], v1, sample(2 * k + 1 - j), step)
-        noise[0] = update(noise[0], e1, v2, np_step)
-        noise[1] = update(noise[1], e1, v3, np_step)
+            ffe[j] = update(ffe[j], u1, sample(2 * k + 1 - j), step)
+        for i in range(FEEDBACK_TAPS):
+            feedback[i] = update(feedback[i], u1, levels[i + 1], step - FEEDBACK_STEP_OFFSET)
+        noise[0] = update(noise[0], e1, u2, np_step)
+        noise[1] = update(noise[1], e1, u3, np_step)
 
         # filters
         acc_i = 0
@@ -175,14 +265,18 @@ def equalize_burst(samples, preamble, cfg, trace=None):
             acc_q += product[1]
         y = (sat16(round_shift(acc_i, TAP_FRACTION)),
              sat16(round_shift(acc_q, TAP_FRACTION)))
-        first = cmul(noise[0], y1)
-        second = cmul(noise[1], v2)
-        prediction = (sat16(round_shift(first[0] + second[0], TAP_FRACTION)),
-                      sat16(round_shift(first[1] + second[1], TAP_FRACTION)))
-        partial = (y[0] + prediction[0], y[1] + prediction[1])
-        newest = cmul(noise[0], d1)
-        newest = (sat16(round_shift(newest[0], TAP_FRACTION)),
-                  sat16(round_shift(newest[1], TAP_FRACTION)))
+        older = level_sum(2, FEEDBACK_TAPS)
+        early = (sat16(y[0] + older[0]), sat16(y[1] + older[1]))
+        first = cmul(noise[0], t1)
+        later = cmul(noise[1], u2)
+        prediction = (sat16(round_shift(first[0] + later[0], TAP_FRACTION)),
+                      sat16(round_shift(first[1] + later[1], TAP_FRACTION)))
+        partial = (early[0] + prediction[0], early[1] + prediction[1])
+        newest_fb = level_sum(1, 1)
+        newest_np = cmul(noise[0], d1)
+        newest_np = (sat16(round_shift(newest_np[0], TAP_FRACTION)),
+                     sat16(round_shift(newest_np[1], TAP_FRACTION)))
+        newest = (newest_np[0] - newest_fb[0], newest_np[1] - newest_fb[1])
 
         # closing cycle
         z = (partial[0] - newest[0], partial[1] - newest[1])
@@ -192,13 +286,15 @@ def equalize_burst(samples, preamble, cfg, trace=None):
         else:
             d = (slice_axis(z[0], modulation), slice_axis(z[1], modulation))
 
-        v = (sat16(y[0] - d[0]), sat16(y[1] - d[1]))
+        t = (sat16(early[0] + newest_fb[0]), sat16(early[1] + newest_fb[1]))
+        u = (sat16(t[0] - d[0]), sat16(t[1] - d[1]))
         e = (sat16(z[0] - d[0]), sat16(z[1] - d[1]))
-        v3, v2, v1, e1, y1, d1 = v2, v1, v, e, y, d
+        u3, u2, u1, e1, t1, d1 = u2, u1, u, e, t, d
+        levels = [level_of(d)] + levels[:-1]
 
         if trace is not None:
-            trace.append({"k": k, "z": z, "d": d, "y": y,
-                          "ffe": list(ffe), "noise": list(noise)})
+            trace.append({"k": k, "z": z, "d": d, "y": y, "t": t,
+                          "ffe": list(ffe), "feedback": list(feedback), "noise": list(noise)})
         if k >= pre_len:
             result.append((soft_axis(z[0]), soft_axis(z[1])))
     return result
@@ -259,7 +355,7 @@ def _self_check():
         value = value * gain + complex(generator.gauss(0, 10), generator.gauss(0, 10))
         samples.append((int(round(value.real)), int(round(value.imag))))
 
-    soft = equalize_burst(samples, preamble, cfg)
+    soft = equalize_burst(samples, preamble, cfg, [(0, 0)] * 8)
     errors = sum(1 for k, (i, q) in enumerate(soft)
                  if (hard_decision(i, modulation), hard_decision(q, modulation))
                  != symbols[pre_len + k])
