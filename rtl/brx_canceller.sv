@@ -35,7 +35,11 @@ module brx_canceller #(
   output logic [1:0]  burst_start,
   output logic [1:0]  burst_end,
   output logic [1:0]  burst_abort,
-  output logic [1:0]  stale_taps
+  output logic [1:0]  stale_taps,
+
+  input  logic        tap_rd_chan,
+  input  logic [3:0]  tap_rd_lag,
+  output logic [31:0] tap_rd_data
 );
 
   // a word's sample is written ten cycles after the word, its burst end one cycle later
@@ -151,6 +155,35 @@ module brx_canceller #(
     end
 
     assign taps[chan] = bank;
+  end
+
+  // order of each channel's open burst, for the equalizer's copy of its taps
+  logic [3:0] burst_order [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_order[0] <= 4'd0;
+      burst_order[1] <= 4'd0;
+    end else begin
+      for (int chan = 0; chan < 2; chan++) begin
+        if (first_now[chan]) begin
+          burst_order[chan] <= ctrl_order;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_rd_data <= 32'd0;
+    end else begin
+      tap_rd_data <= 32'd0;
+      for (int lag = 1; lag <= PRED_ORDER; lag++) begin
+        if (tap_rd_lag == 4'(lag) && tap_rd_lag <= burst_order[tap_rd_chan]) begin
+          tap_rd_data <= taps[tap_rd_chan][lag];
+        end
+      end
+    end
   end
 
   brx_canc_loader #(

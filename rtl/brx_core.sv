@@ -99,6 +99,9 @@ module brx_core #(
   logic [1:0]  burst_start;
   logic [1:0]  burst_end;
   logic [1:0]  burst_abort;
+  logic        cancel_tap_chan;
+  logic [3:0]  cancel_tap_lag;
+  logic [31:0] cancel_tap_data;
 
   // equalizer
   logic        eq_fs0_rd_en;
@@ -316,7 +319,10 @@ module brx_core #(
     .burst_start (burst_start),
     .burst_end   (burst_end),
     .burst_abort (burst_abort),
-    .stale_taps  (stale_taps)
+    .stale_taps  (stale_taps),
+    .tap_rd_chan (cancel_tap_chan),
+    .tap_rd_lag  (cancel_tap_lag),
+    .tap_rd_data (cancel_tap_data)
   );
 
   brx_fs_arb u_fs_arb0 (
@@ -375,7 +381,9 @@ module brx_core #(
     .b_din       (fs1_b_din)
   );
 
-  brx_equalizer u_equalizer (
+  brx_equalizer #(
+    .PRED_ORDER (PRED_ORDER)
+  ) u_equalizer (
     .clk            (clk_core),
     .rst_n          (rst_dp_n),
     .test_mode      (test_mode),
@@ -424,7 +432,10 @@ module brx_core #(
     .oq_abort       (oq_abort),
     .oq_i           (oq_i),
     .oq_q           (oq_q),
-    .buffer_overrun (buffer_overrun)
+    .buffer_overrun (buffer_overrun),
+    .cancel_tap_chan (cancel_tap_chan),
+    .cancel_tap_lag  (cancel_tap_lag),
+    .cancel_tap_data (cancel_tap_data)
   );
 
   brx_out_queue u_out_queue (

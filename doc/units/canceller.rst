@@ -92,6 +92,14 @@ Ports
      - out
      - 2
      - pulse when a burst starts with the taps of an older solve
+   * - ``tap_rd_chan``, ``tap_rd_lag``
+     - in
+     - 1, 4
+     - tap read by the equalizer: channel and lag (1 to ``PRED_ORDER``)
+   * - ``tap_rd_data``
+     - out
+     - 32
+     - that tap, I in [31:16] and Q in [15:0], one cycle later
 
 Arithmetic
 ----------
@@ -171,6 +179,17 @@ no burst open, and cleared by a commit of c. A commit counts before the word
 of its cycle and a strobe after it. When a burst starts with the flag set,
 ``stale_taps[c]`` pulses and the burst runs with the previous taps.
 
+Tap read port
+-------------
+
+The equalizer copies each burst's taps at its ``burst_start``. The unit
+registers ``tap_rd_data`` from ``tap_rd_chan`` and ``tap_rd_lag`` in every
+cycle. The word is the tap register of that channel and lag, or zero for lag
+0, a lag above ``PRED_ORDER`` or a lag above the order that the channel's
+latest burst took with its first sample. The tap registers cannot change from
+a burst's first sample to the word that closes it, so every read in that
+interval returns the taps that the burst is canceled with.
+
 Filter-set arbiter
 ------------------
 
@@ -232,6 +251,11 @@ wrappers' timing, every read is checked against their contents, and a read
 and a write of one address in one cycle is an error. Every burst buffer write,
 ``burst_start``, ``burst_end``, ``burst_abort``, ``stale_taps``,
 ``burst_open`` and write pointer is compared with the model in its cycle.
+The tap read port is read at a random channel and lag in every cycle, and
+each answer during a burst, from its ``burst_start`` to the word that closes
+it, is compared with the model's taps at the burst's first sample, zero
+above its order. A burst that starts before the previous one's
+``burst_end`` has come out is read but not checked.
 Solves are placed so that no burst edge, strobe or sample reset of the
 channel falls within 300 cycles of them, because the commit cycle depends on
 the arbitration. Some solves are followed by a second solve of the same

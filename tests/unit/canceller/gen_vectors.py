@@ -102,6 +102,7 @@ def generate(pred_order, seed, cycles, out_dir):
     expected = [dict(write=0, addr=0, data=0, start=0, end=0, abort=0, stale=0) for _ in range(cycles + END_DELAY + 1)]
     commits = {}
     tap_lines = []
+    burst_tap_lines = []
     counts = dict(samples=0, bursts=0, ends=0, aborts=0, stale=0, solves=0, repeats=0)
     lines = []
     previous_reset = 0
@@ -151,6 +152,9 @@ def generate(pred_order, seed, cycles, out_dir):
                 if result["burst_start"]:
                     slot["start"] = 1 << chan
                     counts["bursts"] += 1
+                    burst_tap_lines.append(" ".join(
+                        "%04x%04x" % (i & 0xffff, q & 0xffff) if lag < model.order else "00000000"
+                        for lag, (i, q) in enumerate(model.taps[chan])))
                     if result["stale"]:
                         expected[cycle + 1]["stale"] |= 1 << chan
                         counts["stale"] += 1
@@ -169,6 +173,8 @@ def generate(pred_order, seed, cycles, out_dir):
         handle.write("\n".join(lines) + "\n")
     with open(os.path.join(out_dir, "taps.txt"), "w") as handle:
         handle.write("\n".join(tap_lines) + "\n")
+    with open(os.path.join(out_dir, "burst_taps.txt"), "w") as handle:
+        handle.write("\n".join(burst_tap_lines) + "\n")
     print("pred_order %d seed %d: %d cycles, %d burst samples in %d bursts, %d ends, %d aborts, "
           "%d stale starts, %d solves (%d while loading)"
           % (pred_order, seed, cycles, counts["samples"], counts["bursts"], counts["ends"], counts["aborts"],

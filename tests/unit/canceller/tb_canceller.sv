@@ -26,6 +26,9 @@ module tb_canceller;
   logic [1:0]  burst_end;
   logic [1:0]  burst_abort;
   logic [1:0]  stale_taps;
+  logic        tap_rd_chan = 1'b0;
+  logic [3:0]  tap_rd_lag = '0;
+  logic [31:0] tap_rd_data;
 
   brx_canceller #(
     .PRED_ORDER (PRED_ORDER)
@@ -59,7 +62,10 @@ module tb_canceller;
     .burst_start (burst_start),
     .burst_end   (burst_end),
     .burst_abort (burst_abort),
-    .stale_taps  (stale_taps)
+    .stale_taps  (stale_taps),
+    .tap_rd_chan (tap_rd_chan),
+    .tap_rd_lag  (tap_rd_lag),
+    .tap_rd_data (tap_rd_data)
   );
 
   always #5 clk = !clk;
@@ -278,6 +284,52 @@ module tb_canceller;
     end
   end
 
+  // tap read port: every lag of either channel, random, checked against the
+  // taps that the model held as the channel's open burst started
+  logic [31:0] burst_taps [2][16];
+  logic        request_chan;
+  logic [3:0]  request_lag;
+  logic        request_open = 1'b0;
+  int          tap_reads = 0;
+  int          burst_taps_file;
+
+  always @(negedge clk) begin
+    if (rst_n && request_open) begin
+      tap_reads++;
+      if (tap_rd_data !== burst_taps[request_chan][request_lag]) begin
+        fail($sformatf("channel %0d tap %0d read %h, expected %h", request_chan, request_lag, tap_rd_data,
+                       burst_taps[request_chan][request_lag]));
+      end
+    end
+    tap_rd_chan = 1'($urandom);
+    tap_rd_lag = 4'($urandom);
+  end
+
+  // a burst's taps hold from its first sample to the word that closes it;
+  // a burst that starts before the last one's end has come out is not checked
+  logic [1:0]  word_open = '0;
+  logic [1:0]  start_pending = '0;
+  logic [31:0] loaded;
+
+  always @(posedge clk) begin
+    request_chan <= tap_rd_chan;
+    request_lag <= tap_rd_lag;
+    request_open <= rst_n && open_expected[tap_rd_chan] && word_open[tap_rd_chan] && !start_pending[tap_rd_chan]
+                    && !expect_end[tap_rd_chan];
+    for (int chan = 0; chan < 2; chan++) begin
+      if (rst_n && expect_start[chan]) begin
+        start_pending[chan] = 1'b0;
+        for (int lag = 0; lag < 16; lag++) begin
+          loaded = '0;
+          if (lag >= 1 && lag <= PRED_ORDER && $fscanf(burst_taps_file, " %h", loaded) != 1) begin
+            $fatal(1, "burst taps missing");
+          end
+          burst_taps[chan][lag] <= loaded;
+        end
+      end
+    end
+  end
+
   string directory;
   int stimulus;
   int taps_file;
@@ -292,7 +344,8 @@ module tb_canceller;
     end
     stimulus = $fopen({directory, "/stimulus.txt"}, "r");
     taps_file = $fopen({directory, "/taps.txt"}, "r");
-    if (stimulus == 0 || taps_file == 0) begin
+    burst_taps_file = $fopen({directory, "/burst_taps.txt"}, "r");
+    if (stimulus == 0 || taps_file == 0 || burst_taps_file == 0) begin
       $fatal(1, "vectors missing in %s", directory);
     end
 
@@ -319,6 +372,15 @@ module tb_canceller;
       word_strobe = fields[5][1:0];
       smp_reset = fields[6][0];
       ctrl_order = fields[7][3:0];
+      if (word_valid) begin
+        if (word_gate && !word_open[word_chan]) begin
+          start_pending[word_chan] = 1'b1;
+        end
+        word_open[word_chan] = word_gate;
+      end
+      if (smp_reset) begin
+        word_open = '0;
+      end
       if (fields[8] != 0) begin
         for (int index = 0; index < PRED_ORDER; index++) begin
           status = $fscanf(taps_file, " %h", word);
@@ -345,8 +407,9 @@ module tb_canceller;
     expect_abort = '0;
     expect_stale = '0;
     repeat (20) @(negedge clk);
-    $display("canceller PRED_ORDER %0d: %0d cycles, %0d burst buffer writes, %0d starts, %0d ends, %0d aborts, %0d stale, %0d filter set reads checked, %0d load reads, %0d guarded waits, %0d errors",
-             PRED_ORDER, cycle, writes, starts, ends, aborts, stales, reads_checked, load_reads, guard_waits, errors);
+    $display("canceller PRED_ORDER %0d: %0d cycles, %0d burst buffer writes, %0d starts, %0d ends, %0d aborts, %0d stale, %0d filter set reads checked, %0d load reads, %0d guarded waits, %0d tap port reads, %0d errors",
+             PRED_ORDER, cycle, writes, starts, ends, aborts, stales, reads_checked, load_reads, guard_waits, tap_reads,
+             errors);
     if (errors != 0) begin
       $fatal(1, "canceller FAILED");
     end
