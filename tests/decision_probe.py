@@ -10,7 +10,6 @@ sys.path.insert(0, str(ROOT))
 sys.path.insert(0, str(ROOT / "tests"))
 
 import gen_cases
-from model import chip
 from model import equalizer as eq
 
 FFE_TAPS = 8
@@ -159,7 +158,8 @@ def main():
                        least_squares(samples, symbols, plan.pre_len, plan.modulation),
                        normalized_lms(samples, symbols, plan.pre_len, plan.modulation),
                        noise_predictive(samples, symbols, plan.pre_len, plan.modulation),
-                       preset(samples, symbols, plan.pre_len, plan.modulation, burst.canceller_taps)]
+                       preset(samples, symbols, plan.pre_len, plan.modulation,
+                              [complex(i, q) / TAP_UNIT for i, q in burst.canceller_taps])]
             row = by_run.setdefault(current[0], [0] * 6)
             for index, figure in enumerate(figures):
                 row[index] += figure
@@ -174,17 +174,6 @@ def main():
         clipping[current[0]] = (at_limit, len(burst_words))
         return words
 
-    # the canceller's taps as each burst opens, which stay in force to its end
-    def word(self, chan, i, q, gate, strobes):
-        before = self.open[chan]
-        chip_word(self, chan, i, q, gate, strobes)
-        burst = self.open[chan]
-        if burst is not None and burst is not before:
-            burst.canceller_taps = [complex(tap_i, tap_q) / TAP_UNIT
-                                    for tap_i, tap_q in self.cancel.taps[chan][:self.cancel.order]]
-
-    chip_word = chip.Chip.word
-    chip.Chip.word = word
     summary = gen_cases.decision_summary
     gen_cases.decision_summary = count
     stream_render = gen_cases.Stream.render
