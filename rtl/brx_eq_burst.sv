@@ -1,6 +1,9 @@
-module brx_eq_burst (
+module brx_eq_burst #(
+  parameter int PRED_ORDER = 8
+) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic [4:0]  rel,
 
@@ -37,6 +40,14 @@ module brx_eq_burst (
   output logic [6:0]  info_index,
   output logic [7:0]  info_pre_len,
 
+  output logic        info_odd,
+  output logic        info_preset,
+  output logic [3:0]  info_pass,
+  output logic        info_slot,
+
+  output logic        start_taken,
+  output logic        start_slot,
+
   output logic        buffer_overrun
 );
 
@@ -57,8 +68,12 @@ module brx_eq_burst (
   logic [8:0]  end1;
   logic [15:0] cfg0;
   logic [15:0] cfg1;
+  logic        slot0;
+  logic        slot1;
 
   logic [1:0]  state;
+  logic        odd;
+  logic [3:0]  pass;
   logic [7:0]  symbol;
   logic [8:0]  base;
   logic [7:0]  est_next;
@@ -93,7 +108,10 @@ module brx_eq_burst (
   logic go_run;
   logic run_last;
   logic pop;
-  logic to_solve;
+  logic go_pass;
+  logic passes_left;
+
+  assign passes_left = (pass <= 4'(PRED_ORDER + 1));
 
   assign decide = (rel == 5'd0);
 
@@ -102,7 +120,7 @@ module brx_eq_burst (
     go_run = 1'b0;
     run_last = 1'b0;
     pop = 1'b0;
-    to_solve = 1'b0;
+    go_pass = 1'b0;
     lock_claim = 1'b0;
     lock_release = 1'b0;
     setup_start = 1'b0;
@@ -121,15 +139,19 @@ module brx_eq_burst (
             end
           end
           EST: begin
-            if (est_next >= pre_len) begin
-              to_solve = 1'b1;
-              setup_start = 1'b1;
-            end else begin
+            if (est_next < pre_len) begin
               go_est = 1'b1;
+            end else if (!odd) begin
+              go_est = 1'b1;
+            end else begin
+              setup_start = 1'b1;
+              go_pass = 1'b1;
             end
           end
           SOLVE: begin
-            if (setup_done) begin
+            if (passes_left) begin
+              go_pass = 1'b1;
+            end else if (setup_done) begin
               go_run = 1'b1;
             end
           end
@@ -164,6 +186,8 @@ module brx_eq_burst (
   logic [8:0]  n_end1;
   logic [15:0] n_cfg0;
   logic [15:0] n_cfg1;
+  logic        n_slot0;
+  logic        n_slot1;
   logic        abort_current;
   logic        overflow;
   logic [8:0]  end_even;
@@ -180,9 +204,13 @@ module brx_eq_burst (
     n_end1 = end1;
     n_cfg0 = cfg0;
     n_cfg1 = cfg1;
+    n_slot0 = slot0;
+    n_slot1 = slot1;
     abort_current = 1'b0;
     overflow = 1'b0;
     end_even = 9'd0;
+    start_taken = 1'b0;
+    start_slot = 1'b0;
 
     if (pop) begin
       n_valid0 = valid1;
@@ -191,6 +219,7 @@ module brx_eq_burst (
       n_start0 = start1;
       n_end0 = end1;
       n_cfg0 = cfg1;
+      n_slot0 = slot1;
       n_valid1 = 1'b0;
     end
 
@@ -221,11 +250,17 @@ module brx_eq_burst (
         n_dead0 = 1'b0;
         n_start0 = wr_ptr;
         n_cfg0 = cfg;
+        n_slot0 = !slot0;
+        start_taken = 1'b1;
+        start_slot = !slot0;
       end else if (!n_valid1) begin
         n_valid1 = 1'b1;
         n_ended1 = 1'b0;
         n_start1 = wr_ptr;
         n_cfg1 = cfg;
+        n_slot1 = !n_slot0;
+        start_taken = 1'b1;
+        start_slot = !n_slot0;
       end else begin
         overflow = 1'b1;
       end
@@ -245,6 +280,8 @@ module brx_eq_burst (
       end1 <= 9'd0;
       cfg0 <= 16'd0;
       cfg1 <= 16'd0;
+      slot0 <= 1'b0;
+      slot1 <= 1'b0;
     end else begin
       valid0 <= n_valid0;
       valid1 <= n_valid1;
@@ -257,6 +294,8 @@ module brx_eq_burst (
       end1 <= n_end1;
       cfg0 <= n_cfg0;
       cfg1 <= n_cfg1;
+      slot0 <= n_slot0;
+      slot1 <= n_slot1;
     end
   end
 
@@ -271,16 +310,26 @@ module brx_eq_burst (
       symbol <= 8'd0;
       base <= 9'd0;
       est_next <= 8'd0;
+      odd <= 1'b0;
+      pass <= 4'd2;
     end else if (new_current) begin
       state <= WAIT;
       symbol <= 8'd0;
       base <= n_start0;
       est_next <= 8'd0;
+      odd <= 1'b0;
+      pass <= 4'd2;
     end else if (go_est) begin
       state <= EST;
-      est_next <= est_next + 8'd8;
-    end else if (to_solve) begin
+      if (state == EST && est_next >= pre_len) begin
+        odd <= 1'b1;
+        est_next <= 8'd8;
+      end else begin
+        est_next <= est_next + 8'd8;
+      end
+    end else if (go_pass) begin
       state <= SOLVE;
+      pass <= pass + 4'd1;
     end else if (go_run) begin
       state <= RUN;
       symbol <= (symbol == 8'hFF) ? symbol : symbol + 8'd1;
@@ -288,8 +337,24 @@ module brx_eq_burst (
     end
   end
 
-  // period information
-  always_ff @(posedge clk or negedge rst_n) begin
+  // period information; the odd pass starts again from item 0
+  logic       est_odd;
+  logic [7:0] est_index;
+
+  assign est_odd = odd || (state == EST && est_next >= pre_len);
+  assign est_index = go_est ? ((state == EST && est_next >= pre_len) ? 8'd0 : est_next) : symbol;
+
+  // registered once per period, at the decision
+  logic info_clk;
+
+  brx_clock_gate u_info_gate (
+    .clk     (clk),
+    .en      (decide),
+    .test_en (test_mode),
+    .gclk    (info_clk)
+  );
+
+  always_ff @(posedge info_clk or negedge rst_n) begin
     if (!rst_n) begin
       info_run <= 1'b0;
       info_est <= 1'b0;
@@ -307,7 +372,11 @@ module brx_eq_burst (
       info_popped <= 1'b0;
       info_base <= 9'd0;
       info_symbol <= 8'd0;
-    end else if (decide) begin
+      info_odd <= 1'b0;
+      info_preset <= 1'b0;
+      info_pass <= 4'd0;
+      info_slot <= 1'b0;
+    end else begin
       info_run <= go_run;
       info_est <= go_est;
       info_first <= (symbol == 8'd0);
@@ -319,11 +388,15 @@ module brx_eq_burst (
       info_mod <= mod_field;
       info_mu_ffe <= cfg0[12:10];
       info_mu_np <= cfg0[15:13];
-      info_index <= go_est ? est_next[6:0] : symbol[6:0];
+      info_index <= est_index[6:0];
       info_pre_len <= pre_len;
       info_popped <= pop;
-      info_base <= go_est ? start0 + {est_next, 1'b0} : base;
+      info_base <= go_est ? start0 + {est_index, 1'b0} : base;
       info_symbol <= symbol;
+      info_odd <= est_odd;
+      info_preset <= go_pass;
+      info_pass <= pass;
+      info_slot <= slot0;
     end
   end
 
@@ -352,25 +425,30 @@ module brx_eq_burst (
   logic        est_slot;
   logic        run_valid;
   logic [9:0]  run_sample;
+  logic [3:0]  est_offset;
   logic [7:0]  est_item;
+  logic        est_valid;
 
+  // the odd pass reads s(2q - 1) for nine items, the last for the power only
   assign run_slot = info_run && (rel >= 5'd1) && (rel <= 5'd10);
-  assign est_slot = info_est && (rel >= 5'd3) && (rel <= 5'd10);
+  assign est_slot = info_est && (rel >= 5'd3) && (rel <= (info_odd ? 5'd11 : 5'd10));
   assign run_offset = 4'(rel - 5'd1);
   assign run_sample = {1'b0, info_symbol, 1'b0} + {6'd0, run_offset};
   assign run_valid = (run_sample >= 10'd6) && !(info_eob && run_offset >= 4'd8);
-  assign est_item = {1'b0, info_index} + {5'd0, rel[2:0] - 3'd3};
+  assign est_offset = 4'(rel - 5'd3);
+  assign est_item = {1'b0, info_index} + {4'd0, est_offset};
+  assign est_valid = info_odd ? (est_item != 8'd0 && est_item <= info_pre_len) : (est_item < info_pre_len);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bb_rd_en <= 1'b0;
       bb_rd_addr <= 9'd0;
     end else begin
-      bb_rd_en <= (run_slot && run_valid) || (est_slot && est_item < info_pre_len);
+      bb_rd_en <= (run_slot && run_valid) || (est_slot && est_valid);
       if (run_slot) begin
         bb_rd_addr <= info_base + {5'd0, run_offset} - 9'd6;
       end else if (est_slot) begin
-        bb_rd_addr <= info_base + {5'd0, rel[2:0] - 3'd3, 1'b0};
+        bb_rd_addr <= info_base + {4'd0, est_offset, 1'b0} - {8'd0, info_odd};
       end
     end
   end

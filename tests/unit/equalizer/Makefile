@@ -4,16 +4,18 @@ ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit_eq
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 RTL := $(ROOT)/rtl/brx_equalizer.sv $(ROOT)/rtl/brx_eq_burst.sv $(ROOT)/rtl/brx_eq_setup.sv \
-       $(ROOT)/rtl/brx_eq_cmul.sv $(ROOT)/rtl/brx_clock_gate.sv
+       $(ROOT)/rtl/brx_eq_cmul.sv $(ROOT)/rtl/brx_eq_fb.sv $(ROOT)/rtl/brx_clock_gate.sv
 
 .PHONY: run vectors lint
+
+PRED_ORDER ?= 8
 
 run: $(BUILD)/files.f $(BUILD)/stimulus.hex
 	cd $(BUILD) && $(call sim,files.f,tb_equalizer,)
 
 vectors $(BUILD)/stimulus.hex: gen_vectors.py $(ROOT)/model/equalizer.py
 	mkdir -p $(BUILD)
-	python3 gen_vectors.py $(BUILD)
+	python3 gen_vectors.py $(BUILD) $(PRED_ORDER)
 
 $(BUILD)/files.f: Makefile
 	mkdir -p $(BUILD)

@@ -63,7 +63,25 @@ module tb_equalizer;
   logic [7:0]  oq_q;
   logic [1:0]  buffer_overrun;
 
-  brx_equalizer dut (
+  // canceller's tap port: one-cycle registered answer, zero above the order
+  logic        cancel_tap_chan;
+  logic [3:0]  cancel_tap_lag;
+  logic [31:0] cancel_tap_data;
+  logic [31:0] cancel_taps [2][PRED_ORDER];
+  int          cancel_order [2];
+
+  always @(posedge clk) begin
+    if (cancel_tap_lag >= 4'd1 && int'(cancel_tap_lag) <= cancel_order[cancel_tap_chan]
+        && int'(cancel_tap_lag) <= PRED_ORDER) begin
+      cancel_tap_data <= cancel_taps[cancel_tap_chan][cancel_tap_lag - 4'd1];
+    end else begin
+      cancel_tap_data <= 32'd0;
+    end
+  end
+
+  brx_equalizer #(
+    .PRED_ORDER (PRED_ORDER)
+  ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .test_mode      (1'b0),
@@ -112,16 +130,23 @@ module tb_equalizer;
     .oq_abort       (oq_abort),
     .oq_i           (oq_i),
     .oq_q           (oq_q),
-    .buffer_overrun (buffer_overrun)
+    .buffer_overrun (buffer_overrun),
+    .cancel_tap_chan (cancel_tap_chan),
+    .cancel_tap_lag  (cancel_tap_lag),
+    .cancel_tap_data (cancel_tap_data)
   );
 
   // memories with the wrappers' two-cycle read latency
   int errors = 0;
+  int max_lag = 0;
 
   for (genvar c = 0; c < 2; c++) begin : g_mem
     always @(posedge clk) begin
       if (bb_rd_en[c]) begin
         bb_stage[c] <= bb_mem[c][bb_rd_addr[c]];
+        if (int'(9'(wr_ptr[c] - bb_rd_addr[c])) > max_lag) begin
+          max_lag = int'(9'(wr_ptr[c] - bb_rd_addr[c]));
+        end
         if (bb_wr_en[c] && bb_rd_addr[c] == wr_ptr[c]) begin
           $error("burst buffer %0d read and written at %0d in one cycle", c, wr_ptr[c]);
           errors++;
@@ -202,14 +227,14 @@ module tb_equalizer;
           position[chan]++;
           want = expected_entry(chan, position[chan]);
         end
-        if (want != {4'b0110, 16'h8080} || {oq_sob, oq_eob, oq_i, oq_q} != {2'b01, 16'h8080}) begin
+        if (want !== {4'b0110, 16'h8080} || {oq_sob, oq_eob, oq_i, oq_q} !== {2'b01, 16'h8080}) begin
           $error("channel %0d entry %0d: abort entry %b%b %h %h, expected %h", chan, position[chan],
                  oq_sob, oq_eob, oq_i, oq_q, want);
           errors++;
         end
       end else begin
         want = expected_entry(chan, position[chan]);
-        if (want != {oq_sob, oq_eob, 1'b0, want[16], oq_i, oq_q}) begin
+        if (want !== {oq_sob, oq_eob, 1'b0, want[16], oq_i, oq_q}) begin
           $error("channel %0d entry %0d: got sob %b eob %b %h %h, expected %h", chan, position[chan],
                  oq_sob, oq_eob, oq_i, oq_q, want);
           errors++;
@@ -220,20 +245,29 @@ module tb_equalizer;
   end
 
   always @(posedge clk) begin
-    if (rst_n && buffer_overrun != 2'b00) begin
+    if (rst_n && buffer_overrun !== 2'b00) begin
       $error("unexpected buffer overrun %b", buffer_overrun);
       errors++;
     end
   end
 
   // canceller stand-in: one stimulus word per sample slot of six cycles
-  logic [39:0] stimulus [SLOTS];
+  logic [43:0] stimulus [SLOTS];
 
-  task automatic play(input logic [39:0] word);
+  task automatic play(input logic [43:0] word);
     logic [3:0] op;
     int         chan;
-    op = word[39:36];
-    chan = int'(word[35:32]);
+    op = word[43:40];
+    chan = int'(word[39:36]);
+    // tap and order changes take no time: they come between bursts
+    if (op == 4'd6) begin
+      cancel_taps[chan][word[35:32]] = word[31:0];
+      return;
+    end
+    if (op == 4'd7) begin
+      cancel_order[chan] = int'(word[31:0]);
+      return;
+    end
     case (op)
       4'd1, 4'd2: begin
         bb_wr_en[chan] <= 1'b1;
@@ -293,6 +327,8 @@ module tb_equalizer;
     $readmemh("expect1.hex", expect1);
     eq_cfg[0] = 16'h9082;
     eq_cfg[1] = 16'h9082;
+    cancel_order[0] = 0;
+    cancel_order[1] = 0;
     wr_ptr[0] = 9'd500;
     wr_ptr[1] = 9'd17;
     bb_wr_en[0] = 1'b0;
@@ -330,6 +366,7 @@ module tb_equalizer;
         errors++;
       end
     end
+    $display("largest distance from the writer to an equalizer read: %0d samples", max_lag);
     if (errors == 0) begin
       $display("PASS equalizer unit bench");
     end else begin
