@@ -12,6 +12,7 @@
     "rtl/brx_core.sv",
     "rtl/brx_eq_burst.sv",
     "rtl/brx_eq_cmul.sv",
+    "rtl/brx_eq_fb.sv",
     "rtl/brx_eq_setup.sv",
     "rtl/brx_equalizer.sv",
     "rtl/brx_fs_arb.sv",

@@ -37,7 +37,8 @@ export POST_FLOORPLAN_TCL = $(BRX_FLOW)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BRX_FLOW)/scan_stitch.tcl
 
 # placement
-export PLACE_DENSITY = 0.60
+# the channel's density limit
+export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 # the unit regions close their rows to cells of no region, so the placer may not add buffers
 export GPL_KEEP_OVERFLOW = 0

@@ -26,9 +26,10 @@ MANUFACTURING_GRID = 0.005
 UTILIZATION = 0.52
 FROZEN_CORE_SIDE = 1798.5
 
-# density targets before the clock tree
-CHANNEL_DENSITY = 0.60
-BAND_DENSITY = 0.50
+# density targets before the clock tree; the equalizer's decision feedback,
+# added at the frozen outline, raised them from 60% and 50%
+CHANNEL_DENSITY = 0.65
+BAND_DENSITY = 0.55
 
 # buffers and resizing before the clock tree, on top of the synthesized area
 REPAIR_ALLOWANCE = 1.10
