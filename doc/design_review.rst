@@ -144,46 +144,25 @@ must show the fix.
        the -22 dB that 64-QAM needs. A bench that compares only with the
        model still passes.
      - serious
-     - Open. The planned structure leaves 175 of 200 decisions of the
-       carrier run's 64-QAM burst wrong at order 8, and 2,515 of 4,840 in
-       all runs. The decision probe (verification plan, Decisions against
-       the transmitted symbols) finds two causes. The noise predictor cannot
-       stand in for decision feedback on this response: with both filters
-       fitted by least squares over the preamble the carrier run still has
-       214 of 300 wrong. And LMS from a centre tap does not reach usable
-       filters within a preamble of 16 to 32 symbols, while least squares
-       with two feedback taps on the decisions leaves 6. A preset that needs
-       no solve does as well as least squares: the feedforward filter starts
-       as the first two terms of the inverse of the canceller's filter
-       (minus the first canceller tap on the sample before the on-time
-       tap), scaled by the gain that its output shows over the preamble,
-       and six feedback taps start from the canceller's response after that
-       filter, sampled by the transmit pulse. In floating point it leaves 0
-       of 300 wrong in the carrier run and 723 of 4,840 in all runs. The
-       change for an ECO after the freeze has three parts. The equalizer
-       gains six decision-feedback taps per channel beside the noise
-       predictor, held in flops, applied and updated by shift and add from
-       the decided levels, with the feedforward and feedback taps trained
-       on the error ahead of the predictor. The setup unit reads the
-       canceller's taps, forms the second feedforward tap and the feedback
-       taps (pulse values at whole and half symbols as constants), and
-       measures the gain on the filtered on-time samples, which takes a
-       second estimation pass over the samples between. The canceller
-       holds back new taps while a burst of the channel still waits for its
-       setup, so that the taps read are the ones the burst was canceled
-       with. Estimated at 2,500 to 3,500 cells (456 flops, two complex
-       shift-and-add multipliers shared by the channels, a tap multiplexer
-       and the setup steps), or 4,300 to 6,000 at the growth of 1.7 that the
-       units showed at synthesis, against 6,487 logic cells left below the
-       64,000-cell ceiling (57,513 at synthesis, counted as sign-off's size
-       check counts, buffers and ties aside). At the fixed outline the
-       placed utilization would rise from 55.5% to about 58%, most of it in
-       the channel, whose placement density is 58.8% against its 60% budget.
-       Not yet known: the decisions in fixed point, and the effect of the
-       noise predictor, which the specification keeps and the probe leaves
-       out. Earlier model studies of this finding, whose scripts are not in
-       the repository, are replaced by the probe. The RTL is frozen with
-       the goal open.
+     - The equalizer presets its filters from the canceller's taps of each
+       burst. The decision probe (verification plan, Decisions against the
+       transmitted symbols) found two causes: the noise predictor cannot
+       stand in for feedback taps on the decisions (fitted by least squares
+       over the preamble it still leaves 214 of the carrier run's 300
+       decisions wrong), and LMS from a centre tap does not reach usable
+       filters within a preamble of 16 to 32 symbols. The canceller now
+       gives the equalizer its taps, which the equalizer copies at each
+       burst start. The setup unit takes the first two terms of the inverse
+       of the canceller's filter as the feedforward filter, measures the
+       gain on the filtered on-time samples, and presets six decision-feedback
+       taps from the canceller's response after that filter, sampled by the
+       transmit pulse. The feedforward and feedback taps are trained by LMS
+       on the error ahead of the noise predictor, which stays, with a step
+       set from the power of the samples between. The carrier run has 0 of
+       200 decisions wrong at orders 8, 10 and 12, and all runs 823 of 4,840
+       at order 8 (2,515 before), most of the rest where the input clips.
+       The change reopened the frozen RTL once, and the layout was rebuilt
+       at the fixed outline.
      - Testbench run with a strong carrier, decisions against transmitted
        symbols.
    * - S2

@@ -57,7 +57,7 @@ received copy can be verified with ``sha256sum -c manifest.sha256``.
        and at 1.25 times it, against the limit of 2% at 1.25 times
    * - ``brx_chip_clock_cell_drop.rpt``
      - the drop on each rail at every clock buffer and clock gate of the
-       three clock networks (1,755 cells), worst first, against the limit
+       three clock networks (1,988 cells), worst first, against the limit
        of 1.5% at 1.25 times
    * - ``brx_chip_grid_current.rpt``
      - the worst current of the grid on each layer and cut layer, at 1.25
@@ -306,20 +306,17 @@ Sign-off status
 ---------------
 
 The design is not signed off. On the layout of these views the whole
-sign-off (run records signoff4, signoff5 and signoff6, the last two from a
-clean checkout) gives SIGNOFF OPEN: every check passes,
-timing in every mode and corner, DRC, LVS, antennas, static drop and
-gate-level simulation among them, except the two items below, which stand
-with their figures in sign-off's pending list.
+sign-off (run record signoff7) gives SIGNOFF OPEN: every check passes,
+the goal on decisions under a strong carrier, timing in every mode and
+corner, DRC, LVS, antennas, static drop and gate-level simulation among
+them, except the item below, which stands with its figures in sign-off's
+pending list.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - Functional goal
-     - missed: 175 of 200 decisions wrong on a strong carrier at band
-       centre at order 8 (design review S1); the RTL is frozen with it
    * - Routing layers
      - the check counts the 62 signal ports, which lie on the bond pads on
        TopMetal2; no signal or clock wire runs above Metal5

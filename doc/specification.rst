@@ -92,9 +92,11 @@ Units
      - two complex 10x16 lanes
    * - Burst equalizer
      - ``brx_equalizer``
-     - preamble gain and phase, 8-tap T/2 feedforward filter, 2-tap noise
-       predictor, slicer, LMS on both filters
-     - lane F (filters) and lane U (LMS), complex 16x16 each
+     - preamble gain and phase, 8-tap T/2 feedforward filter and six
+       decision-feedback taps preset from the canceller's taps, 2-tap noise
+       predictor, slicer, LMS on all taps
+     - lane F (filters) and lane U (LMS), complex 16x16 each; feedback
+       products by shift and add
    * - Output queue
      - ``brx_out_queue``
      - symbol queue, bus-invert coder, ``clk_mac`` divider, abort beats

@@ -225,12 +225,11 @@ Decisions against the transmitted symbols
 The bench compares every soft decision with the model bit for bit, so the
 chip decides exactly as the model does. Only the ``carrier`` run also
 compares its 64-QAM burst with the transmitted symbols, and prints the
-count as ``transmitted_symbol_errors``, whose goal of none is missed (design
-review S1). The case generator counts the same for
-every burst that the model decodes, and prints it for each run
-(``python3 tests/gen_cases.py --order 8``). At order 8 the model, and
-therefore the chip, decides about half of the bench's payload symbols
-wrongly:
+count as ``transmitted_symbol_errors``, whose goal is none (design review
+S1). The case generator counts the same for every burst that the model
+decodes, and prints it for each run (``python3 tests/gen_cases.py --order
+8``). At order 8 the model, and therefore the chip, decides these payload
+symbols wrongly:
 
 .. list-table::
    :header-rows: 1
@@ -240,57 +239,54 @@ wrongly:
      - Decided wrongly
    * - ``basic``
      - 720
-     - 445
+     - 72
    * - ``qam64``
      - 600
-     - 545
+     - 133
    * - ``carrier``
      - 300
-     - 175, all in the 64-QAM burst that the bench checks
+     - 0
    * - ``workload``
      - 1,040
-     - 955
+     - 509
    * - ``throughput``
      - 280
-     - 107
+     - 0
    * - ``solver``
      - 240
      - 0
    * - ``order``
      - 400
-     - 33
+     - 0
    * - ``bist``
      - 120
-     - 5
+     - 0
    * - ``resets``
      - 400
      - 0
    * - ``long_gap``
      - 200
-     - 151
+     - 67
    * - ``protocol``
      - 540
-     - 99
+     - 42
    * - all runs
      - 4,840
-     - 2,515
+     - 823
 
 A symbol counts as wrong when its I or Q soft decision lies half the level
 spacing or more from the transmitted level (for QPSK, when it is not on the
-transmitted side of zero). Most QPSK bursts are decided correctly. The
-exceptions are the two bursts of ``protocol`` that meet stale taps on
-purpose (41 and 49 of 60 wrong), channel 0 of ``basic``, which goes from 41
-wrong of 60 to none over its six bursts, and channel 1 of ``long_gap``,
-whose preamble has 8 symbols (65 of 100). The 16-QAM bursts have from none
-of 50 (in ``order``) to 54 of 60 (in ``basic``) wrong, and every 64-QAM
-burst has nearly all of its decisions wrong (134 to 140 of 150 in
-``qam64``, 229 to 243 of 260 in ``workload``). Design review S1
-diagnoses the ``carrier`` run: the canceller's response leaves
-intersymbol interference that the equalizer, trained by LMS from a centre
-tap over a preamble of 16 to 32 symbols, does not remove.
+transmitted side of zero). Most of the errors left are in the two runs
+whose ingress drives burst samples to the limits of the 10-bit input:
+the 64-QAM bursts of ``workload`` have 96 to 198 of 260 wrong and the
+16-QAM burst of ``long_gap`` 65 of 100. The other errors are in the first
+burst of each channel of ``basic`` (24 and 48 of 60), which starts before
+the channel's first solve has loaded and so runs with zero taps, in the
+burst of ``protocol`` that meets stale taps on purpose (42 of 60), and in
+the 64-QAM bursts of ``qam64`` (20 to 58 of 150).
 
-``tests/decision_probe.py`` shows that the same holds in every run and
-finds the cause. It takes each burst's canceled samples from the model and
+``tests/decision_probe.py`` sets these figures against floating-point
+references. It takes each burst's canceled samples from the model and
 decides them in floating point with the equalizer's feedforward window
 (8 taps at two samples a symbol) and four kinds of feedback and training:
 
@@ -329,34 +325,36 @@ or Q sits at the limit of the 10-bit input, on both channels
 .. code-block:: text
 
     run           symbols   model      ls    nlms      np  preset  clipped input
-    basic             720     445      18     291      85      66  0 of 1824
-    qam64             600     545       1     530     540      14  0 of 1392
-    carrier           300     175       6     180     214       0  0 of 680
-    workload         1040     955     615     967     959     513  136 of 2208
-    throughput        280     107       0     108      94       0  0 of 624
+    basic             720      72      18     291      85      66  0 of 1824
+    qam64             600     133       1     530     540      14  0 of 1392
+    carrier           300       0       6     180     214       0  0 of 680
+    workload         1040     509     615     967     959     513  136 of 2208
+    throughput        280       0       0     108      94       0  0 of 624
     solver            240       0       0       0       0       0  0 of 608
-    order             400      33       0      98       1       0  0 of 1056
-    bist              120       5       0       0       1       0  0 of 559
+    order             400       0       0      98       1       0  0 of 1056
+    bist              120       0       0       0       1       0  0 of 559
     resets            400       0       0       0       0       0  0 of 2026
-    long_gap          200     151      81     148     133     118  33 of 448
-    protocol          540      99       1      99      17      12  0 of 1337
-    all              4840    2515     722    2421    2044     723
+    long_gap          200      67      81     148     133     118  33 of 448
+    protocol          540      42       1      99      17      12  0 of 1337
+    all              4840     823     722    2421    2044     723
 
-Both the structure and the training fall short. With two feedback taps
-on the decisions, least squares over the preamble decodes every run whose
-input does not clip (26 wrong of the other runs' 3,600 symbols), while LMS
-from the centre tap leaves about as many wrong as the model. The noise
-predictor of the specification cannot stand in for those feedback taps:
-even with both filters fitted over the preamble it leaves 540 of the 600
-64-QAM decisions of ``qam64`` wrong, because the canceller's response
-leaves a feedforward error that two predictor taps do not whiten. The
-preset needs no solve. It leaves 723 wrong in total, as least squares
-does, 92 of them in the runs without clipping (66 in ``basic``, 14 in
-``qam64`` and 12 in ``protocol``, against 26 for least squares) and none in
-``carrier``. The errors left in ``workload`` and ``long_gap`` come mostly
-from the clipped input, which no filter undoes. The specification sets no error rate, and
-no limit or goal but the ``carrier`` goal judges these figures. Design
-review S1 describes the change to the equalizer that the preset calls for.
+The columns show why the planned equalizer, an 8-tap feedforward filter
+and the 2-tap noise predictor trained by LMS from a centre tap, decided
+2,515 of these symbols wrongly before the change of design review S1. Its
+noise predictor cannot stand in for feedback taps on the decisions: even
+with both filters fitted by least squares over the preamble (``np``) it
+leaves 540 of the 600 decisions of ``qam64`` wrong, because the
+canceller's response leaves a feedforward error that two predictor taps do
+not whiten. And LMS from the centre tap (``nlms``) does not reach usable
+filters within the preamble, while least squares with two feedback taps
+(``ls``) decodes every run whose input does not clip (26 wrong of the other
+runs' 3,600 symbols). The preset needs no solve and leaves 723 wrong, as
+least squares does. The equalizer in fixed point (``model``) follows the
+preset and keeps the noise predictor. It decides the ``carrier`` run and
+every run without clipping but ``basic``, ``qam64`` and ``protocol``
+without error, and leaves 100 more wrong than the floating-point preset,
+119 of them in ``qam64``. The specification sets no error rate, and no
+limit or goal but the ``carrier`` goal judges these figures.
 
 Model composition
 -----------------
@@ -591,6 +589,12 @@ on a broken copy of its input, to show that it fails.
      - a copy in which the buffer ahead of the ``mac_valid`` pad is an
        inverter
      - fails, not equivalent (exit 1)
+   * - Four-state, RTL and netlist; scan shift; equivalence
+     - the RTL after the equalizer change and the routed netlist of
+       signoff7
+     - pass; chain 0 has 4,549 flops and two lockup latches, chain 1 4,548
+       flops, all 9,097 scan flops on a chain, and both return the pattern
+       intact; equivalent (exit 0) with ``scan_en`` held low
 
 No flat timing check across a hierarchy is run. ``brx_chip`` is one flat
 level, so sign-off's timing of the die in every mode and corner, on its
@@ -606,9 +610,9 @@ testbench drives every pin and sees nothing inside the chip, so each
 survivor was either given a check at the pins or is listed with the reason
 why the pins cannot show it. The draw depends on the order, so a mutant that
 the current draw lacks was checked on a copy of the RTL with that change.
-The last run, at order 8 on the frozen RTL (run record signoff4), caught
-28 of 30 mutants over all modules (93.3%) and 18 of 20 in control logic
-(90.0%).
+The last run, at order 8 after the equalizer change (run record
+signoff7), caught 26 of 30 mutants over all modules (86.7%, two more proved
+equivalent by the mutation tool) and 18 of 20 in control logic (90.0%).
 
 .. list-table::
    :header-rows: 1
@@ -664,6 +668,15 @@ The last run, at order 8 on the frozen RTL (run record signoff4), caught
        ``product_valid``, which follows ``operand_valid`` by one cycle, so
        every value that is read is the one that the design loads. The
        mutation tool's proof did not finish within its time.
+   * - ``brx_equalizer``, ``rel[0] >= 5'd4`` stuck at 1 in ``level_fill``,
+       the clear of channel 0's decision levels
+     - equivalent
+     - The clear turns the channel's ring of seven decision levels with
+       zeros entering, in every preset period ahead of the burst's first
+       symbol. The mutant adds four turns to the thirteen of each period,
+       and the ring is all zeros after either. No decision of the channel
+       enters the ring in those periods, since the channel's previous burst
+       ends before its estimation starts.
    * - ``brx_gap_lane`` (``u_lane_a``), ``operand_lag[3]`` stuck at 0 in the
        load of ``product_lag``
      - equivalent at ``PRED_ORDER`` 8

@@ -2,8 +2,9 @@ Runs
 ====
 
 The RTL is frozen, and with it the outline (die 2,540 um square,
-6,451,600 um2): see :doc:`freeze`. Every run from signoff3 on is of the
-frozen RTL.
+6,451,600 um2): see :doc:`freeze`. Every run from signoff3 to routing1 is of
+the RTL as first frozen, and signoff7 of the RTL frozen again after the
+equalizer change of design review S1.
 
 Layout runs of ``brx_chip`` on the synthesized netlist. Setup slack is at
 the slow corner and hold at the fast corner, in the functional mode of
@@ -144,3 +145,12 @@ routing, and DRC the markers that detailed routing leaves.
      - as signoff4
      - 0 router markers
      - as signoff4
+   * - :doc:`signoff7`
+     - whole sign-off after the equalizer change, layout rebuilt at the fixed
+       outline
+     - +0.479 ns (every mode and corner)
+     - 0
+     - +0.046 ns
+     - not read
+     - 0 router markers; DRC clean
+     - die 6.452 mm2, core 3.236 mm2, cells 1.243 mm2, utilization 59.1%

@@ -54,3 +54,45 @@ below the ceiling: the change fits at its estimate of 4,200 cells and misses
 by about 500 at the growth of 1.7 times that the units showed, and the
 reduced form with frozen decision feedback fits. Design review S1 gives the
 corrected figures. Five mutants survive, with reasons in the verification plan.
+
+Reopened for the equalizer
+--------------------------
+
+The RTL was reopened once after the freeze, for design review S1. Over the
+bench's runs the frozen design decided 2,515 of 4,840 payload symbols
+wrongly and 175 of the 200 checked under a strong carrier, and the decision
+probe (verification plan, Decisions against the transmitted symbols) showed
+that no change of settings could mend it. The change presets the
+equalizer's filters from the canceller's taps and adds six decision-feedback
+taps per channel. It touches ``brx_canceller``, ``brx_core``,
+``brx_equalizer``, ``brx_eq_burst`` and ``brx_eq_setup`` and adds
+``brx_eq_fb``. The RTL is frozen again at commit fa072e1. The outline did
+not change: the floorplan keeps the core side and die above, and the
+density limits of the regions were raised to hold the larger equalizer
+(floorplan, Bands, strips and channel).
+
+A change of this size is not a patch to the routed database, so the layout
+was rebuilt from synthesis at the fixed outline with the flow of the
+frozen design, and the whole sign-off was run on it (:doc:`signoff7`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen design
+     - After the change
+   * - Logic cells at synthesis
+     - 57,513
+     - 63,395
+   * - All cells at synthesis
+     - 60,452
+     - 65,895
+   * - Registers
+     - 8,216
+     - 9,097
+   * - Decisions wrong, ``carrier`` (checked by the bench)
+     - 175 of 200
+     - 0 of 200
+   * - Decisions wrong, all runs
+     - 2,515 of 4,840
+     - 823 of 4,840
