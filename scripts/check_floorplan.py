@@ -6,7 +6,10 @@ import sys
 
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270",
                 "FW": "MX90", "FE": "MY90"}
-UTILIZATION_LIMIT = 0.52
+FREEZE_UTILIZATION = 0.52
+# the outline frozen with the RTL, which 52% gave for the frozen design
+FROZEN_DIE = [0.0, 0.0, 2540.0, 2540.0]
+FROZEN_CORE = [370.56, 370.44, 2169.12, 2169.72]
 ROUTING_LAYERS = ("Metal2", "Metal5")
 BUFFERS = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 CLOCK_CELLS = re.compile(r"^sg13g2_(buf|inv|slgcp|lgcp|dlygate)")
@@ -193,9 +196,11 @@ def main():
     utilization = (cells_total + macro_area) / core_area
     print("cells %d, cell area %.0f um2, macro area %.0f um2, utilization %.1f%% placed, %.1f%% synthesized" % (
         cell_count, cells_total, macro_area, 100 * utilization, 100 * plan["utilization"]))
-    # the target holds for the synthesized netlist; placement adds the repair buffers
-    check.expect(plan["utilization"] <= UTILIZATION_LIMIT, "utilization %.1f%% over %.0f%%" % (
-        100 * plan["utilization"], 100 * UTILIZATION_LIMIT))
+    # the target sized the outline at the freeze; from then on the outline itself
+    # must stay, and the reopened design may fill more of it
+    check.expect(plan["die"] == FROZEN_DIE and plan["core"] == FROZEN_CORE,
+                 "outline %s, core %s, not the frozen %s, %s" % (plan["die"], plan["core"], FROZEN_DIE, FROZEN_CORE))
+    print("utilization at synthesis %.1f%%, %.0f%% at the freeze" % (100 * plan["utilization"], 100 * FREEZE_UTILIZATION))
     for region, data in plan["regions"].items():
         rows = sum(overlap(row[:4], data["box"]) for row in design["rows"])
         density = cell_area[region] / rows if rows else 1.0
