@@ -27,10 +27,12 @@ the bond pads as signal wiring above Metal5.
 ## Targets and results
 
 Figures are from the run named in each row: `bench` is the bench under
-sign-off, `signoff7` the whole sign-off (configuration of commit `5de62f4`)
+sign-off, `signoff7` the whole sign-off (configuration of commit `84ca2fa`)
 on the layout that `make synth` and `make pnr-final PNR_RUN=final` built
-from an empty folder with the RTL and flow of that commit, and `own` the
-project's scripts on that layout (`make -k signoff-scripts`).
+from an empty folder with the RTL and flow of commit `5de62f4`, and `own` the
+project's scripts on that layout (`make -k signoff-scripts`). `.ci/run`
+passed 5 of 5 steps in a fresh clone of commit `1a1280f` with an empty
+HOME, in about 10 minutes.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
