@@ -60,11 +60,13 @@ foreach pad_name {u_pad_clk_core u_pad_clk_smp u_pad_clk_cfg} {
       } elseif { [string match sg13g2_*lgcp* $master] } {
         puts $report "cell\t[$inst getName]\t$master"
         lappend pending [[$inst findITerm GCLK] getNet]
-      } elseif { $pad_name == "u_pad_clk_core" } {
+      } else {
         set name [pin_name $iterm]
         set arrival [rise_arrival $name]
         if { $arrival == "" } {
           puts $report "unclocked\t$name"
+        } elseif { $pad_name != "u_pad_clk_core" } {
+          puts $report "sink\t[string range $pad_name 6 end]\t$name\t$arrival"
         } elseif { [[$inst getMaster] isBlock] } {
           puts $report "macro\t$name\t$arrival"
         } else {
@@ -78,6 +80,9 @@ puts $report "buffers\t$buffers"
 
 # insertion counts from the pad's own input, behind the board's driver and the bond pad
 puts $report "pad\tu_pad_clk_core/pad\t[rise_arrival u_pad_clk_core/pad]"
+foreach clock {clk_smp clk_cfg} {
+  puts $report "source\t$clock\tu_pad_$clock/pad\t[rise_arrival u_pad_$clock/pad]"
+}
 
 # read registers: flops whose data comes straight from a macro's data output
 foreach inst [$block getInsts] {

@@ -154,8 +154,8 @@ foreach region [dict keys $sink_count] {
   utl::info FLW 946 "clock tap $region: [dict get $sink_count $region] sinks"
 }
 
-# trees behind the clock gates first, and those of the sample and ring clocks, so that
-# the tap trees built next see the gates' insertion delays and balance them
+# trees behind the clock gates first, so that the tap trees and the sample and ring
+# clocks' own trees, built next, see the gates' insertion delays and balance them
 proc gated_nets { net } {
   set nets {}
   foreach iterm [$net getITerms] {
@@ -179,12 +179,13 @@ foreach region {south channel north} {
 }
 foreach pad_name {u_pad_clk_smp u_pad_clk_cfg} {
   set net [[[$block findInst $pad_name] findITerm p2c] getNet]
-  lappend gated [$net getName] {*}[gated_nets $net]
+  lappend tap_nets [$net getName]
+  lappend gated {*}[gated_nets $net]
 }
 # supplies of the trunk cells
 global_connect
 
-utl::info FLW 947 "clock trees on [llength $gated] gated and other clock nets, then on [llength $tap_nets] taps"
+utl::info FLW 947 "clock trees on [llength $gated] gated clock nets, then on [llength $tap_nets] taps and pad nets"
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tap_nets]]
 

@@ -8,10 +8,13 @@ INSERTION_LIMIT_NS = 3.5
 SKEW_LIMIT_NS = 0.6
 LEAD_RANGE_NS = (0.2, 0.4)
 FANOUT_LIMIT = 8
+OTHER_CLOCKS = ("clk_smp", "clk_cfg")
 
 
 def read_report(path):
     sinks = {}
+    others = {}
+    sources = {}
     reads = []
     unclocked = []
     crowded = []
@@ -23,6 +26,10 @@ def read_report(path):
             try:
                 if fields[0] in ("register", "macro") and len(fields) == 3:
                     sinks[fields[1]] = (fields[0], float(fields[2]))
+                elif fields[0] == "sink" and len(fields) == 4:
+                    others.setdefault(fields[1], {})[fields[2]] = float(fields[3])
+                elif fields[0] == "source" and len(fields) == 4:
+                    sources[fields[1]] = (fields[2], float(fields[3]))
                 elif fields[0] == "read" and len(fields) == 6:
                     reads.append((fields[1], fields[2], fields[3], float(fields[4]), float(fields[5])))
                 elif fields[0] == "fanout" and len(fields) == 3:
@@ -39,13 +46,13 @@ def read_report(path):
                     raise ValueError("unknown record")
             except ValueError:
                 raise SystemExit("clock report: %s line %d cannot be read: %s" % (path, number, line.strip()))
-    if buffers is None or pad is None:
-        raise SystemExit("clock report: %s has no buffer count or pad arrival, so it is cut short" % path)
-    return sinks, reads, unclocked, buffers, pad, crowded
+    if buffers is None or pad is None or sorted(sources) != sorted(OTHER_CLOCKS):
+        raise SystemExit("clock report: %s has no buffer count or not every pad arrival, so it is cut short" % path)
+    return sinks, others, sources, reads, unclocked, buffers, pad, crowded
 
 
 def judge(label, path, judge_lead):
-    sinks, reads, unclocked, buffers, pad, crowded = read_report(path)
+    sinks, others, sources, reads, unclocked, buffers, pad, crowded = read_report(path)
     failures = []
     registers = [arrival for kind, arrival in sinks.values() if kind == "register"]
     macros = [arrival for kind, arrival in sinks.values() if kind == "macro"]
@@ -71,6 +78,23 @@ def judge(label, path, judge_lead):
         failures.append("insertion delay %.3f ns over %.1f ns" % (insertion, INSERTION_LIMIT_NS))
     if skew > SKEW_LIMIT_NS:
         failures.append("skew %.3f ns over %.1f ns" % (skew, SKEW_LIMIT_NS))
+
+    # the sample and ring clocks, each from its own pad
+    for clock in OTHER_CLOCKS:
+        arrivals = others.get(clock, {})
+        if not arrivals:
+            failures.append("%s reaches no register" % clock)
+            continue
+        latest_pin = max(arrivals, key=arrivals.get)
+        earliest_pin = min(arrivals, key=arrivals.get)
+        clock_skew = arrivals[latest_pin] - arrivals[earliest_pin]
+        clock_insertion = arrivals[latest_pin] - sources[clock][1]
+        rows.append(("%s" % clock, "%d sinks, insertion %.3f ns, skew %.3f ns (%s to %s)" % (
+            len(arrivals), clock_insertion, clock_skew, earliest_pin, latest_pin)))
+        if clock_insertion > INSERTION_LIMIT_NS:
+            failures.append("%s insertion delay %.3f ns over %.1f ns" % (clock, clock_insertion, INSERTION_LIMIT_NS))
+        if clock_skew > SKEW_LIMIT_NS:
+            failures.append("%s skew %.3f ns over %.1f ns" % (clock, clock_skew, SKEW_LIMIT_NS))
     for pin in unclocked:
         failures.append("clock pin %s has no arrival" % pin)
     for net, loads in crowded:
@@ -97,7 +121,7 @@ def judge(label, path, judge_lead):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="judge the core clock tree from the flow's clock reports")
+    parser = argparse.ArgumentParser(description="judge the clock trees from the flow's clock reports")
     parser.add_argument("reports", nargs="+", metavar="CORNER=FILE")
     # the lead serves the read path's setup, which binds at the slow corner alone
     parser.add_argument("--lead-corner", default="slow", help="corner at which the macro lead is judged")
