@@ -154,8 +154,8 @@ foreach region [dict keys $sink_count] {
   utl::info FLW 946 "clock tap $region: [dict get $sink_count $region] sinks"
 }
 
-# trees behind the clock gates first, so that the tap trees and the sample and ring
-# clocks' own trees, built next, see the gates' insertion delays and balance them
+# trees behind the clock gates first, and those of the sample and ring clocks, so that
+# the tap trees built next see the gates' insertion delays and balance them
 proc gated_nets { net } {
   set nets {}
   foreach iterm [$net getITerms] {
@@ -177,16 +177,55 @@ foreach region {south channel north} {
   lappend tap_nets [$net getName]
   lappend gated {*}[gated_nets $net]
 }
+set pad_nets {}
 foreach pad_name {u_pad_clk_smp u_pad_clk_cfg} {
   set net [[[$block findInst $pad_name] findITerm p2c] getNet]
-  lappend tap_nets [$net getName]
-  lappend gated {*}[gated_nets $net]
+  lappend pad_nets $net
+  lappend gated [$net getName] {*}[gated_nets $net]
 }
 # supplies of the trunk cells
 global_connect
 
-utl::info FLW 947 "clock trees on [llength $gated] gated clock nets, then on [llength $tap_nets] taps and pad nets"
+utl::info FLW 947 "clock trees on [llength $gated] gated and other clock nets, then on [llength $tap_nets] taps"
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated
+
+# the sample and ring clocks' trees, built beside their gated trees, leave the gated sinks
+# late (0.6 ns in the sample FIFO): they are taken out and built again on the finished
+# gated trees
+proc tree_buffers { net } {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      lappend buffers $inst {*}[tree_buffers [[$inst findITerm X] getNet]]
+    }
+  }
+  return $buffers
+}
+set pad_net_names {}
+foreach net $pad_nets {
+  set buffers [tree_buffers $net]
+  set sinks {}
+  foreach buffer $buffers {
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      if { ![$iterm isOutputSignal] && [lsearch -exact $buffers [$iterm getInst]] < 0 } {
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  utl::info FLW 948 "[$net getName]: [llength $buffers] tree buffers taken out, [llength $sinks] sinks"
+  lappend pad_net_names [$net getName]
+}
+clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $pad_net_names
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tap_nets]]
 
 # the trunk keeps its cells and wires through every repair
