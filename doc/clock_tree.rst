@@ -58,15 +58,21 @@ gates are sinks of their tap, and their registers follow them.
 Leaf trees
 ----------
 
-The leaf trees are built in two passes. The first builds the trees behind the
+The leaf trees are built in passes. The first builds the trees behind the
 clock gates, and those of ``clk_smp`` and ``clk_cfg`` from their pad nets.
-The second builds the three tap trees, which then see the gated trees'
-insertion delays and reach each gate earlier by that much. Clusters hold at
-most eight sinks, which is the kit's fanout limit, each tree is held to
-0.25 ns of skew, and no clock net gets a non-default rule. The trees are
-built from buffers alone, because the flow's tree step copies every clock
-inverter next to each of its registers before the second pass, which left
-single buffers driving up to 51 inverters.
+The trees of the two pad nets are then taken out and built again, and the
+last pass builds the three tap trees. Both see the finished gated trees'
+insertion delays and reach each gate earlier by that much. The sample
+FIFO's eight entries are on gated clocks, and the ``clk_smp`` tree of the
+first pass put them 0.6 ns after the rest of that clock. Built in the tap
+pass instead, the two pad trees balanced as well, but the tree builder then
+changed the core clock's trees too, so the first pass is kept as it was.
+
+Clusters hold at most eight sinks, which is the kit's fanout limit, each
+tree is held to 0.25 ns of skew, and no clock net gets a non-default rule.
+The trees are built from buffers alone, because the flow's tree step copies
+every clock inverter next to each of its registers before the tap pass,
+which left single buffers driving up to 51 inverters.
 
 Tap balance
 -----------
@@ -119,11 +125,14 @@ of its own, the arrival of every ``clk_core`` register and macro clock pin
 and of every read register with its macro port's pin, from the placed tree
 with estimated wires or from the routed design with extracted parasitics.
 It also lists every cell of the three clock networks, for the drop report,
-and every clock net with more than eight loads. ``scripts/clock_report.py``
-reads them and fails on an insertion delay over 3.5 ns, a skew over 0.6 ns,
-a clock net over eight loads, a clock pin without an arrival, a read register
-outside 0.2 to 0.4 ns at the slow corner, a line it cannot read, or a report
-without its closing count. Arrivals include the 5% late derate. The
+every clock net with more than eight loads, and the arrival at every sink of
+``clk_smp`` and ``clk_cfg`` and at their pads. ``scripts/clock_report.py``
+reads them and fails on an insertion delay over 3.5 ns or a skew over 0.6 ns
+in any of the three clocks, a clock net over eight loads, a clock pin
+without an arrival, a read register outside 0.2 to 0.4 ns at the slow
+corner, a line it cannot read, or a report without its closing count.
+Arrivals are those of the rising edge at every sink, the lockup latches
+included, and include the 5% late derate. The
 insertion delay counts from the arrival at the pad's input, since the
 board's driver takes about 2.1 ns at the slow corner to charge the bond
 pad.

@@ -32,3 +32,19 @@ ceiling on the count with buffers and ties (60,452). On the logic-cell count
 (4,200) and misses by about 500 cells at the growth that the units showed
 (about 7,000). Design review S1, the freeze record and ``signoff/pending``
 now give these figures. The goal stays open, since the RTL is frozen.
+
+Retried on the signoff7 layout
+------------------------------
+
+The routing group ran alone once more on sign-off 1.6d, on the layout of
+signoff7 (``6_final.def`` digest ``8fcf6b15...``), with its own output folder.
+It took 4 minutes and gives the same result: five of six items pass, and the
+top-layer item lists the 62 ports at their bond pads::
+
+    OPEN  routing      5 of 6 items passed, 238 s
+        fail top_layer: 62 nets above Metal5: bist_en on TopMetal2 at 1567.000 105.000 um, ...
+        pass top_supply_layer: 0 nets above TopMetal2
+    figures: ... wire_length_TopMetal1_um=0 wire_length_TopMetal2_um=0 router_violations=0
+
+Sign-off's own figures show no signal wire on either top metal, which agrees
+with the project's layer check. The row stays in ``signoff/pending``.
