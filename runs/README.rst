@@ -3,8 +3,8 @@ Runs
 
 The RTL is frozen, and with it the outline (die 2,540 um square,
 6,451,600 um2): see :doc:`freeze`. Every run from signoff3 to routing1 is of
-the RTL as first frozen, and signoff7 of the RTL frozen again after the
-equalizer change of design review S1.
+the RTL as first frozen, and every run from signoff7 on of the RTL frozen
+again after the equalizer change of design review S1.
 
 Layout runs of ``brx_chip`` on the synthesized netlist. Setup slack is at
 the slow corner and hold at the fast corner, in the functional mode of
@@ -152,5 +152,21 @@ routing, and DRC the markers that detailed routing leaves.
      - 0
      - +0.046 ns
      - not read
+     - 0 router markers; DRC clean
+     - die 6.452 mm2, core 3.236 mm2, cells 1.243 mm2, utilization 59.1%
+   * - :doc:`signoff8` (route8)
+     - GDS; stopped after LVS, since sign-off's slack check failed
+     - -0.081 ns (func and bist, slow)
+     - -0.100 ns
+     - +0.057 ns (own report, fast)
+     - 511 edges, none short of tracks
+     - 0 router markers; DRC not run
+     - as signoff7
+   * - :doc:`signoff8`
+     - whole sign-off, trees of ``clk_smp`` and ``clk_cfg`` built again
+     - +0.104 ns (every mode and corner)
+     - 0
+     - +0.047 ns
+     - 509 edges, none short of tracks
      - 0 router markers; DRC clean
      - die 6.452 mm2, core 3.236 mm2, cells 1.243 mm2, utilization 59.1%

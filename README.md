@@ -15,9 +15,10 @@ predictor order 8.
 The design is **not signed off**. The RTL is frozen ([runs/freeze](runs/freeze.rst)),
 with the die fixed at 2,540 um square (6,451,600 um2). It was reopened once
 for the equalizer, whose filters are now preset from the canceller's taps
-(design review S1), and the layout was rebuilt at the fixed outline. It is
-routed to a filled GDS with its seal ring, and the whole sign-off gives
-SIGNOFF OPEN ([runs/signoff7](runs/signoff7.rst)). Every check passes
+(design review S1), and the layout was rebuilt at the fixed outline, last
+with balanced trees for the sample and ring clocks. It is routed to a filled
+GDS with its seal ring, and the whole sign-off gives SIGNOFF OPEN
+([runs/signoff8](runs/signoff8.rst)). Every check passes
 (function and the goal on decisions under a strong carrier, timing in every
 mode and corner, static drop, DRC with density rules, LVS, antennas,
 equivalence, gate-level simulation with BIST on the final netlist, coverage
@@ -27,12 +28,12 @@ the bond pads as signal wiring above Metal5.
 ## Targets and results
 
 Figures are from the run named in each row: `bench` is the bench under
-sign-off, `signoff7` the whole sign-off (configuration of commit `84ca2fa`)
-on the layout that `make synth` and `make pnr-final PNR_RUN=final` built
-from an empty folder with the RTL and flow of commit `5de62f4`, and `own` the
-project's scripts on that layout (`make -k signoff-scripts`). `.ci/run`
-passed 5 of 5 steps in a fresh clone of commit `1a1280f` with an empty
-HOME, in about 10 minutes.
+sign-off, `signoff8` the whole sign-off with `--record` on the layout that
+`make synth` and `make pnr-final PNR_RUN=final` built from an empty folder
+in a fresh clone of commit `db18a95`, and `own` the project's scripts on
+that layout (`make -k signoff-scripts`). `.ci/run` passed 5 of 5 steps in a
+fresh clone of commit `db18a95` with an empty HOME, in 16 minutes beside a
+layout run.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
@@ -40,25 +41,25 @@ HOME, in about 10 minutes.
 | Solver, idle | 1,000 cycles or less from the strobe | 470 | bench `solver` |
 | Solver, two strobes together | 2,457 cycles (20 us) or less | 865 | bench `solver` |
 | Decisions under a strong carrier | all correct | 0 of 200 wrong (175 before the equalizer change) | bench `carrier` |
-| Static drop, worst rail, 1.25 times the virus power | 2% (1.6% at 1x) | 0.14% (1.32 mV, 0.11% at 1x, VSS); VDD 0.10% | signoff7 `ir` (46.3 mW workload), own drop report |
-| Clock buffers and gates, 1.25 times | 1.5% | 0.14%, worst of 1,988 clock cells | own drop report |
-| Grid current density, 1.25 times the virus current | none stated; held to the technology LEF's DC limits | 26% of the limit at worst (a cell's Metal1 pin); grid wires at 25% or under, vias under 17% | own current-density report |
-| Insertion delay from the pad | 3.5 ns | 2.27 ns | own clock report (slow) |
-| Skew over all clk_core sinks, macro pins included | 0.6 ns | 0.40 ns (sign-off's own figure reads 0.64 ns) | own clock report (slow) |
-| Macro clock lead over read registers | 0.2 to 0.4 ns | 0.26 to 0.40 ns for every read register | own clock report (slow) |
-| Setup and hold, every mode and corner | no negative slack | +0.479 ns setup, +0.046 ns hold | signoff7 `slack` |
+| Static drop, worst rail, 1.25 times the virus power | 2% (1.6% at 1x) | 0.14% (1.32 mV, 0.11% at 1x, VSS); VDD 0.10% | signoff8 `ir` (46.4 mW workload), own drop report |
+| Clock buffers and gates, 1.25 times | 1.5% | 0.14%, worst of 1,995 clock cells | own drop report |
+| Grid current density, 1.25 times the virus current | none stated; held to the technology LEF's DC limits | pass on signoff8; its figures were not kept (26% of the limit at worst on signoff7) | own current-density report |
+| Insertion delay from the pad | 3.5 ns | 2.30 ns (clk_core); clk_smp 1.26 ns, clk_cfg 0.85 ns | own clock report (slow) |
+| Skew, macro clock pins included | 0.6 ns | clk_core 0.42 ns, clk_smp 0.12 ns, clk_cfg 0.08 ns (sign-off's own figure reads 0.64 ns, see below) | own clock report (slow) |
+| Macro clock lead over read registers | 0.2 to 0.4 ns | 0.26 to 0.39 ns for every read register | own clock report (slow) |
+| Setup and hold, every mode and corner | no negative slack | +0.104 ns setup, +0.047 ns hold | signoff8 `slack` |
 | Decision feedback subtract-and-slice | one cycle | one cycle in the RTL | equalizer chapter |
-| Cells | about 32,000 (ceiling 64,000) | 63,395 logic (sign-off's bar 96,000), 65,872 all at synthesis, order 8; 76,997 placed | signoff7 `size` |
-| Utilization at freeze | 52% | 51.96% at synthesis of the frozen design; 59.1% after layout with the equalizer change | [runs/freeze](runs/freeze.rst), signoff7 |
-| Die | fixed at freeze | 2,540 x 2,540 um, 6,451,600 um2 | signoff7 `goals` |
+| Cells | about 32,000 (ceiling 64,000) | 63,395 logic (sign-off's bar 96,000), 65,872 all at synthesis, order 8; 77,003 placed | signoff8 `size` |
+| Utilization at freeze | 52% | 51.96% at synthesis of the frozen design; 59.1% after layout with the equalizer change | [runs/freeze](runs/freeze.rst), signoff8 |
+| Die | fixed at freeze | 2,540 x 2,540 um, 6,451,600 um2 | signoff8 `goals` |
 | Placement density | channel 65%, bands 55% (60% and 50% before the equalizer change) | channel 63.1%, north 52.6%, south 12.0% | detailed placement of the final layout (`brx_placement.rpt`) |
-| Routing | Metal1 to Metal5 for signals | 0 router violations; no signal wire above Metal5 | signoff7 `routing`, own layer check |
-| Equivalence, final netlist | proved | equivalent to the RTL, proved with the scan enable low; equivalent to the synthesized netlist, proved | own equivalence job; signoff7 `equiv` |
-| Coverage, mutants | 90% lines and branches; the tool's bars | 98.8%, 97.1%; 86.7% of mutants (26 of 30, bar 85%), 90.0% in control logic | signoff7 |
-| LVS | clean | clean, 25 of 25 | signoff7 |
-| DRC | clean | clean, density rules on | signoff7 |
-| Antennas | none | none; none in the GDS with diodes counted strictly either | signoff7; own GDS antenna check |
-| Gate-level runs, BIST on the final netlist | pass | 24 of 24 | signoff7 `gatesim` |
+| Routing | Metal1 to Metal5 for signals | 0 router violations; no signal wire above Metal5 | signoff8 `routing`, own layer check |
+| Equivalence, final netlist | proved | equivalent to the RTL, proved with the scan enable low; equivalent to the synthesized netlist, proved | own equivalence job; signoff8 `equiv` |
+| Coverage, mutants | 90% lines and branches; the tool's bars | 98.8%, 97.1%; 86.7% of mutants (26 of 30, bar 85%), 90.0% in control logic | signoff8 |
+| LVS | clean | clean, 25 of 25 | signoff8 |
+| DRC | clean | clean, density rules on | signoff8 |
+| Antennas | none | none; none in the GDS with diodes counted strictly either | signoff8; own GDS antenna check |
+| Gate-level runs, BIST on the final netlist | pass | 24 of 24 | signoff8 `gatesim` |
 | Four-state run, scan shift | no unknown control output; every chain shifts | pass; 2 chains of 4,549 and 4,548 flops | own scripts |
 
 ## What is closed and what is open
@@ -78,9 +79,10 @@ Open, each listed in `signoff/pending` or in the run records:
 
 - Sign-off's top-layer check counts the 62 bond pads (the ports, on
   TopMetal2) as signal wiring above Metal5 (a `tool:` row, retried on
-  signoff 1.6d in signoff4 to signoff7 and
-  [runs/routing1](runs/routing1.rst)); the project's own layer
-  check shows no signal wire above Metal5.
+  signoff 1.6d in signoff4 to signoff8 and twice in
+  [runs/routing1](runs/routing1.rst)); sign-off's own wire lengths on
+  TopMetal1 and TopMetal2 are zero, and the project's layer check shows no
+  signal wire above Metal5.
 - The receiver still decides some symbols wrongly where no goal judges it.
   Over all the bench's runs the model, which the chip matches bit for bit,
   decides 823 of 4,840 payload symbols wrongly (2,515 before the equalizer
@@ -96,7 +98,7 @@ Open, each listed in `signoff/pending` or in the run records:
 - No order in the accepted range reaches the planned 32,000 cells. The order
   is 8, the nearest, and the planned size is corrected to about 63,400 logic
   cells, 605 below the 64,000-cell ceiling.
-- Sign-off's own comparison of the netlist with the RTL rests 883 of its
+- Sign-off's own comparison of the netlist with the RTL rests 881 of its
   29,180 compare points (the canceller's lane products among them) on
   20,000 random cycles. The project's equivalence job proves the routed
   netlist equal to the RTL at every output and macro pin, with the scan
@@ -105,12 +107,22 @@ Open, each listed in `signoff/pending` or in the run records:
   which shifts a pattern through both chains.
 - Six mutants survive, with reasons in the verification plan; the one in
   the equalizer is equivalent.
-- The skew target is met by the project's clock report at 0.40 ns, without
-  derates (macro clock pins 0.2 to 0.4 ns ahead of their read registers by
-  design). Sign-off's `clock_skew_ns` figure reads 0.64 ns, about what the
-  5% derate on late and early arrivals would give; this reading of the
-  figure is an estimate. Should the target be meant with derates, it is
-  missed.
+- The skew target, over all `clk_core` sinks (clock tree chapter), is met
+  by the project's clock report at 0.42 ns, and the report holds `clk_smp`
+  and `clk_cfg` to the same 0.6 ns; it compares the rising edge at every
+  sink. Sign-off's `clock_skew_ns` figure, which it does not judge, reads
+  0.64 ns. It is the largest spread in any clock with each sink at its
+  active edge, and the two scan lockup latches, one each in `clk_smp` and
+  `clk_cfg`, open on the falling edge: its timing log puts them 0.64 ns and
+  0.57 ns after the flops of their clocks, whose own spreads are 0.11 and
+  0.005 ns there, and spreads the `clk_core` sinks over 0.26 ns
+  ([runs/signoff8](runs/signoff8.rst)). Should the target be meant for
+  every clock at each sink's active edge, the lockup latches miss it.
+- Setup holds at +0.104 ns at the slow corner, against +0.479 ns on the
+  layout before the trees of the sample and ring clocks were rebuilt. The
+  worst path now runs from a filter-set read register to an operand
+  register of the equalizer's lane U, whose routed wires changed with the
+  new clock buffers.
 
 ## Using the repository
 
