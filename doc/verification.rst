@@ -596,6 +596,43 @@ on a broken copy of its input, to show that it fails.
        flops, all 9,097 scan flops on a chain, and both return the pattern
        intact; equivalent (exit 0) with ``scan_en`` held low
 
+Faults planted by sign-off
+--------------------------
+
+The sign-off configuration lists three faults that are special to this
+chip. Sign-off's ``faults`` check plants each in a copy of the project and
+its build, and passes only where the named check or command, which passes
+on the clean copy, fails on the planted one. The files are in
+``tests/faults/``, and each says that it is a deliberate test bug. The
+results are those of the run faults1: sign-off's ``faults`` check alone
+(``--only faults``), on the layout rebuilt from commit db18a95 (see run
+record signoff8), which caught all three in 198 s. The damaged files lie in
+the copy; the build's own clock report and DEF were unchanged after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Planted
+     - Must fail
+     - Result
+   * - ``coder_no_invert``
+     - the output coder raises the invert line but sends the byte as it is
+     - the bench
+     - caught: the ``basic`` run fails at 280.505 us, since lane 1 toggled
+       7 of its nine lines
+   * - ``late_read_register``
+     - the first read register behind a macro in the final layout's clock
+       report at the slow corner arrives 0.5 ns later
+     - ``make signoff-clock``, with a lead outside 0.2 to 0.4 ns
+     - caught: ``FAIL slow: u_core.u_ac.u_mem/A_CLK leads
+       u_core.u_ac.dout[32] ... by 0.801 ns``
+   * - ``top_metal_wire``
+     - the first Metal5 segment of a signal net in the final DEF lies on
+       TopMetal1
+     - ``make signoff-layers``, with a wire on TopMetal1
+     - caught: ``FAIL net _000024_ wired on TopMetal1``
+
 No flat timing check across a hierarchy is run. ``brx_chip`` is one flat
 level, so sign-off's timing of the die in every mode and corner, on its
 own extraction, is already the flat timing, and sign-off reports its

@@ -204,3 +204,28 @@ max = 0
 figure = "die_area_um2"
 min = 6451600
 max = 6451600
+
+# faults special to this chip, each planted in a copy of the project and its
+# build: one in the bus-invert coder, which only the bench's decoding of the
+# MAC bus can see, and a damaged input for each of two of the project's own
+# checks, the clock report and the signal layer check that stands in for
+# sign-off's top-layer item
+[[fault]]
+name = "coder_no_invert"
+patch = "tests/faults/coder_no_invert.patch"
+fails = "bench"
+
+[[fault]]
+name = "late_read_register"
+build = "python3 tests/faults/late_read_register.py"
+command = "make --no-print-directory signoff-clock"
+says = "outside 0.2 to 0.4 ns"
+needs = ["build/flow/final/reports/ihp-sg13g2/brx_chip/base/clock_6_final_slow.tsv",
+         "build/flow/final/reports/ihp-sg13g2/brx_chip/base/clock_6_final_fast.tsv"]
+
+[[fault]]
+name = "top_metal_wire"
+build = "python3 tests/faults/top_metal_wire.py"
+command = "make --no-print-directory signoff-layers"
+says = "wired on TopMetal1"
+needs = ["build/flow/final/results/ihp-sg13g2/brx_chip/base/6_final.def"]
