@@ -87,8 +87,7 @@ signoff8, commit db18a95
      - 0.14% of 1,995 (``clkbuf_0_clk_core_tap_south_out``, VSS)
    * - grid current density at 1.25 times (own script)
      - 25.6% of the limit at worst
-     - pass; the figures were not kept from this run (see the rebuild
-       below)
+     - pass, 25.8% of the limit at worst (the rebuild below)
    * - four-state runs, scan shift, equivalence of the routed netlist,
        antennas in the GDS, hand-off views (own scripts)
      - pass
@@ -128,5 +127,30 @@ Rebuild
 -------
 
 The layout was built once more from an empty folder in a fresh clone of
-commit db18a95, to renew the own scripts' figures, which were not kept from
-the first build. Its results follow when the run ends.
+commit db18a95 (``make synth``, ``make pnr-final PNR_RUN=final``), to renew
+the own scripts' figures, which were not kept from the first build. The
+whole sign-off ran on it with ``--record`` beside the project's scripts.
+It gives the same verdict, 28 passed with the top-layer item open, and
+``--record`` wrote a ``runs/signoff.csv`` equal line for line to the first
+build's: setup +0.103537 ns, hold +0.04686 ns, 46.3973 mW, 4.5149e6 um of
+wire. DRC took 8,244 s on this machine (3,510 s in the first build), with
+the other checks running beside it.
+
+The own scripts on the rebuilt layout give the same figures as on the first
+build: clock report pass (``clk_core`` 2.295 ns and 0.422 ns, ``clk_smp``
+1.259 ns and 0.119 ns, ``clk_cfg`` 0.850 ns and 0.080 ns), signal layers
+pass, four-state runs pass on the RTL and the routed netlist, both chains
+shift (4,549 and 4,548 flops), and the routed netlist is equivalent to the
+RTL with ``scan_en`` held low. The strict antenna deck finds no marker in
+the GDS (31 rules).
+
+The grid's current density at 1.25 times the workload's current (own
+script, ``make signoff-em``, on the rebuild's ``ir`` folder) passes. The
+worst segment is a cell's Metal1 supply pin on VDD at 25.8% of its limit,
+bounded at minimum width since no shape was found; the grid's wires stay at
+25.0% or under (Metal3 to Metal5 at minimum width, TopMetal1 at 15.5%,
+TopMetal2 at 23.7%), and the vias at 16.1% or under (Via4 on VDD).
+
+The faults check ran alone on this layout (run faults1, see the
+verification plan, Faults planted by sign-off) and caught all three of the
+chip's planted faults.

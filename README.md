@@ -43,7 +43,7 @@ layout run.
 | Decisions under a strong carrier | all correct | 0 of 200 wrong (175 before the equalizer change) | bench `carrier` |
 | Static drop, worst rail, 1.25 times the virus power | 2% (1.6% at 1x) | 0.14% (1.32 mV, 0.11% at 1x, VSS); VDD 0.10% | signoff8 `ir` (46.4 mW workload), own drop report |
 | Clock buffers and gates, 1.25 times | 1.5% | 0.14%, worst of 1,995 clock cells | own drop report |
-| Grid current density, 1.25 times the virus current | none stated; held to the technology LEF's DC limits | pass on signoff8; its figures were not kept (26% of the limit at worst on signoff7) | own current-density report |
+| Grid current density, 1.25 times the virus current | none stated; held to the technology LEF's DC limits | 25.8% of the limit at worst (a cell's Metal1 pin); grid wires at 25.0% or under, vias at 16.1% or under | own current-density report on the rebuild of signoff8 |
 | Insertion delay from the pad | 3.5 ns | 2.30 ns (clk_core); clk_smp 1.26 ns, clk_cfg 0.85 ns | own clock report (slow) |
 | Skew, macro clock pins included | 0.6 ns | clk_core 0.42 ns, clk_smp 0.12 ns, clk_cfg 0.08 ns (sign-off's own figure reads 0.64 ns, see below) | own clock report (slow) |
 | Macro clock lead over read registers | 0.2 to 0.4 ns | 0.26 to 0.39 ns for every read register | own clock report (slow) |
@@ -73,7 +73,10 @@ outline, pad ring, power grid, scan insertion, the designed clock trunk,
 routing, antenna repair, fill, GDS, DRC, LVS, equivalence, static drop, the
 grid's current density, and the hand-off views, with the power-virus
 activity as SAIF, the drop reports at 1.25 times its power and a BIST run on
-the routed netlist. `make signoff` rebuilds all of it from a clean checkout.
+the routed netlist, and three faults special to the chip that sign-off plants
+and that the bench and the project's own checks catch (verification plan,
+Faults planted by sign-off). `make signoff` rebuilds all of it from a clean
+checkout.
 
 Open, each listed in `signoff/pending` or in the run records:
 
