@@ -142,7 +142,11 @@ build: clock report pass (``clk_core`` 2.295 ns and 0.422 ns, ``clk_smp``
 pass, four-state runs pass on the RTL and the routed netlist, both chains
 shift (4,549 and 4,548 flops), and the routed netlist is equivalent to the
 RTL with ``scan_en`` held low. The strict antenna deck finds no marker in
-the GDS (31 rules).
+the GDS (31 rules). The drop report gives 0.98 mV (0.08%) on VDD and
+1.32 mV (0.11%) on VSS at 1x, 0.14% at 1.25 times, and 0.14% at the worst
+of 1,995 clock cells, and the hand-off views pass their check (14 files
+with matching sums, the workload's SAIF over 664.1 us, and the BIST run on
+the routed netlist with ``BIST_STATUS 0x0001``).
 
 The grid's current density at 1.25 times the workload's current (own
 script, ``make signoff-em``, on the rebuild's ``ir`` folder) passes. The
