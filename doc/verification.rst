@@ -606,8 +606,10 @@ on the clean copy, fails on the planted one. The files are in
 ``tests/faults/``, and each says that it is a deliberate test bug. The
 results are those of the run faults1: sign-off's ``faults`` check alone
 (``--only faults``), on the layout rebuilt from commit db18a95 (see run
-record signoff8), which caught all three in 198 s. The damaged files lie in
-the copy; the build's own clock report and DEF were unchanged after it.
+record signoff8), which caught all three in 198 s. The whole sign-off
+signoff9 on the same layout caught all three again, in 105 s, with the same
+messages. The damaged files lie in the copy; the build's own clock report
+and DEF were unchanged after it.
 
 .. list-table::
    :header-rows: 1

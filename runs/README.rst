@@ -170,3 +170,13 @@ routing, and DRC the markers that detailed routing leaves.
      - 509 edges, none short of tracks
      - 0 router markers; DRC clean
      - die 6.452 mm2, core 3.236 mm2, cells 1.243 mm2, utilization 59.1%
+   * - :doc:`signoff9`
+     - whole sign-off with the planted faults, on the rebuilt layout of
+       signoff8; 30 checks pass, the faults and the comparison with the
+       record among them
+     - +0.104 ns (every mode and corner)
+     - 0
+     - +0.047 ns
+     - as signoff8
+     - 0 router markers; DRC clean
+     - as signoff8
