@@ -170,7 +170,7 @@ class Chip:
         if address == REG_ID:
             return ID_BASE + self.pred_order
         if address == REG_CTRL:
-            return self.ctrl
+            return (self.avg_shift() << 4) | self.effective_order()
         if address in (REG_EQ_CFG0, REG_EQ_CFG1):
             return self.eq_cfg[address - REG_EQ_CFG0]
         if address == REG_STATUS:
@@ -282,6 +282,9 @@ def self_check():
     chip = Chip(10)
     assert chip.read(REG_ID) == ID_BASE + 10
     assert chip.read(REG_CTRL) == 0x2A
+    chip.write(REG_CTRL, 0xFF3F)
+    assert chip.read(REG_CTRL) == 0x3A
+    chip.write(REG_CTRL, 0x2A)
     cfg = (4 << 13) | (4 << 10) | (16 << 2) | equalizer.QPSK
     chip.write(REG_EQ_CFG0, cfg)
     preamble = [(rng.choice((-64, 64)), rng.choice((-64, 64))) for _ in range(16)]

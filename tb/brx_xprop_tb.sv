@@ -55,7 +55,7 @@ module brx_xprop_tb;
     .scan_out    (scan_out)
   );
 
-  real reset_ns = 300.0;
+  real reset_ns = 200.0;
   real run_us = 20.0;
   int  errors = 0;
   bit  checking = 1'b0;

@@ -848,7 +848,8 @@ def run_order(case):
         quiet_end = quiet_window(case, word + 300)
         case.stream.silence(word, quiet_end + 1)
         script.write(chip_model.REG_CTRL, ctrl, word + 20)
-        script.read(chip_model.REG_CTRL, None, ctrl, 0x007F if 1 <= ctrl & 0xF <= order else 0x0070)
+        in_use = ctrl & 0xF if 1 <= ctrl & 0xF <= order else order
+        script.read(chip_model.REG_CTRL, None, (ctrl & 0x0070) | in_use, 0x007F)
         flush(case, quiet_end)
         word = quiet_end + 20 + FRAME_WORDS + 20
         ingress(case, word, 0, Tone(0.15, 220.0, 0.0))
