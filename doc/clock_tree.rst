@@ -43,7 +43,7 @@ metals.
      - ``clk_core_trunk_1``
    * - ``clk_core_trunk_1``
      - top row of the south band below the keep-out of ``u_bb0``
-     - ``clk_core_trunk_2``, across the south strip (about 320 um)
+     - ``clk_core_trunk_2``, across the south strip (about 380 um)
    * - ``clk_core_trunk_2``
      - first channel row under a TopMetal2 strap
      - the three taps
@@ -107,7 +107,7 @@ The choice is made at the slow corner after the tree and made again on the
 extracted routes with the group's worst register aimed at 0.29 ns, because
 the metal fill added after routing delays the read registers' clocks by up
 to 10 ps. At the fast corner the same cells
-give 0.1 to 0.2 ns, where the read path has ample slack.
+give 0.07 to 0.19 ns, where the read path has ample slack.
 
 Timing repair
 -------------
@@ -120,19 +120,18 @@ needs. The trunk, tap, delay and lead cells are don't-touch.
 Report
 ------
 
-``make pnr-cts`` and ``make pnr-route`` write, for each corner in a session
-of its own, the arrival of every ``clk_core`` register and macro clock pin
-and of every read register with its macro port's pin, from the placed tree
-with estimated wires or from the routed design with extracted parasitics.
-It also lists every cell of the three clock networks, for the drop report,
-every clock net with more than eight loads, and the arrival at every sink of
-``clk_smp`` and ``clk_cfg`` and at their pads. ``scripts/clock_report.py``
-reads them and fails on an insertion delay over 3.5 ns or a skew over 0.6 ns
-in any of the three clocks, a clock net over eight loads, a clock pin
-without an arrival, a read register outside 0.2 to 0.4 ns at the slow
-corner, a line it cannot read, or a report without its closing count.
-Arrivals are those of the rising edge at every sink, the lockup latches
-included, and include the 5% late derate. The
-insertion delay counts from the arrival at the pad's input, since the
-board's driver takes about 2.1 ns at the slow corner to charge the bond
-pad.
+``make pnr-cts``, ``make pnr-route`` and ``make pnr-final`` write, for each
+corner in a session of its own, the arrival of every ``clk_core`` register and
+macro clock pin and of every read register with its macro port's pin, from the
+placed tree with estimated wires or from the routed design with extracted
+parasitics. It also lists every cell of the three clock networks, for the drop
+report, every clock net with more than eight loads, and the arrival at every
+sink of ``clk_smp`` and ``clk_cfg`` and at their pads.
+``scripts/clock_report.py`` reads them and fails on an insertion delay over
+3.5 ns or a skew over 0.6 ns in any of the three clocks, a clock net over
+eight loads, a clock pin without an arrival, a read register outside 0.2 to
+0.4 ns at the slow corner, a line it cannot read, or a report without its
+closing count. Arrivals are those of the rising edge at every sink, the lockup
+latches included, and include the 5% late derate. The insertion delay counts
+from the arrival at the pad's input, since the board's driver takes about 2.1
+ns at the slow corner to charge the bond pad.

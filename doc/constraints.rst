@@ -18,10 +18,11 @@ interface, read by one file for each mode.
    * - File
      - Contents
    * - ``func.sdc``
-     - functional clocks, then the files below; the flow's constraints
+     - functional clocks and ``test_mode`` held low, then the files below
+       but ``scan.sdc``; the flow's constraints
    * - ``shift.sdc``
-     - scan shift: test pins, shift clocks, the files below but ``mac.sdc``,
-       and the MAC pins as plain outputs of the shift clock
+     - scan shift: test pins, shift clocks, the files below but ``mac.sdc``
+       and ``scan.sdc``, and the MAC pins as plain outputs of the shift clock
    * - ``test_off.sdc``, ``bist.sdc``
      - the test pins of the functional and BIST modes, read after ``func.sdc``
    * - ``common.sdc``
@@ -35,11 +36,12 @@ interface, read by one file for each mode.
    * - ``core.sdc``
      - ``rst_n``, ``bist_en``, synchronizers and reset synchronizers
    * - ``scan.sdc``
-     - scan ports, in every mode
+     - scan ports and ``scan_en``, read by every mode of sign-off after its
+       own files and appended to the flow's constraints
 
-``func.sdc`` leaves ``test_mode`` and ``scan_en`` free, so that the flow times
-and repairs the shift paths together with the functional ones. Sign-off holds
-them by case analysis in each mode.
+``func.sdc`` holds ``test_mode`` low and leaves ``scan_en`` free, so that the
+flow times and repairs the shift paths together with the functional ones.
+Sign-off holds ``scan_en`` by case analysis in each mode.
 
 Clocks
 ------
@@ -143,7 +145,12 @@ from the board by an ``sg13g2_buf_4``.
      -
      -
      -
-   * - ``test_mode``, ``scan_en``
+   * - ``scan_en``
+     - ``clk_core``
+     - 0 ns min, 40% of the period max
+     -
+     -
+   * - ``test_mode``
      - none (static, held by case analysis)
      -
      -

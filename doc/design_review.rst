@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked only from the requirements and the plan. Each finding below was
-checked against the plan and the kit and fixed in the plan before the RTL was
-written. Findings S1 to S4 come from a second reading of the plan and were
-settled in the specification. The last column names the test or run that
-must show the fix.
+The plan was reviewed before design work, from the requirements and the plan
+alone and apart from its writing. Each finding below was checked against the
+plan and the kit and fixed in the plan before the RTL was written. Findings
+S1 to S4 come from a second reading of the plan and were settled in the
+specification, and the fix of S1 later reopened the frozen RTL once. The
+last column names the test or run that must show the fix.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,8 @@ must show the fix.
      - serious
      - The channel is about 500 um, sized from the placed area at 60%
        density before the clock tree. The bands stay below 50%. A check in CI
-       holds the region densities.
+       holds the region densities. Since the change of S1 the channel is
+       588 um, with limits of 65% in the channel and 55% in the bands.
      - Placement run with a density report per region; the floorplan check
        in CI.
    * - R7
@@ -86,9 +87,9 @@ must show the fix.
        clock gates sit in the channel's rows, so a leaf buffer could see
        2.0% at 1.25 times the power against the 1.5% limit.
      - serious
-     - The grid is designed for 1.2% (14.4 mV) at the workload's power over
-       every row. The clock trunk ends at the channel's west end under
-       TopMetal straps.
+     - The grid is designed for 1.2% (14.4 mV) at the planning power of
+       120 mW over every row. The clock trunk ends at the channel's west end
+       under TopMetal straps.
      - Sign-off's static drop check, and the project's clock-cell drop
        script on the voltage report.
    * - R8

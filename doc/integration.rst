@@ -57,7 +57,7 @@ received copy can be verified with ``sha256sum -c manifest.sha256``.
        and at 1.25 times it, against the limit of 2% at 1.25 times
    * - ``brx_chip_clock_cell_drop.rpt``
      - the drop on each rail at every clock buffer and clock gate of the
-       three clock networks (1,988 cells), worst first, against the limit
+       three clock networks (1,995 cells), worst first, against the limit
        of 1.5% at 1.25 times
    * - ``brx_chip_grid_current.rpt``
      - the worst current of the grid on each layer and cut layer, at 1.25
@@ -137,7 +137,8 @@ must be bonded. ``VSS`` and ``IOVSS`` are separate nets on the die.
 
 Inputs use ``sg13g2_IOPadIn``. The MAC bus and ``clk_mac`` use
 ``sg13g2_IOPadOut30mA`` for board loads of up to 10 pF. ``cfg_out`` and the
-scan outputs use ``sg13g2_IOPadOut16mA`` and drive a single receiver.
+scan outputs use ``sg13g2_IOPadOut16mA`` and are timed into the same
+10 pF board load.
 
 Clocks
 ------
@@ -306,7 +307,7 @@ Sign-off status
 ---------------
 
 The design is not signed off. On the layout of these views the whole
-sign-off (run record signoff7) gives SIGNOFF OPEN: every check passes,
+sign-off (run record signoff9) gives SIGNOFF OPEN: every check passes,
 the goal on decisions under a strong carrier, timing in every mode and
 corner, DRC, LVS, antennas, static drop and gate-level simulation among
 them, except the item below, which stands with its figures in sign-off's
@@ -326,21 +327,20 @@ pins. OpenROAD's ``read_saif`` annotated only the 62 ports from it when it
 was tried on these views; a power tool that maps nets by name reads all of
 them.
 
-``scripts/check_handoff.py`` runs at the end of ``make handoff``. It fails
-on a missing or empty view, on a LEF pin that is missing, extra or off its
-pad's side, on a pinout entry without a pin shape at its bond pad, on a
-Liberty file that lacks a port, has another direction or was characterized
-at another corner, on a driver without parasitics in a timing session, on
-a netlist port that is missing or an instance that shares its name with a
-net, on constraints other than those that the layout was built with, on a
-GDS whose top cell or size is wrong, on a workload SAIF with a line that it
-cannot read, a net whose times do not add up to the run, ``clk_core``
-toggling less than its period gives, or more than 5% of the netlist's nets
-without activity, on a drop or current report without its pass line, on a
-BIST log without ``DONE`` alone in ``BIST_STATUS`` and the bench's pass, and
-on a manifest entry whose sum differs. It was seen to
-fail on a SAIF cut short, with a wrong ``clk_core`` count and with a
-foreign line, and on a drop report with a failure line, a BIST log without
-the bench's pass and a missing current report. On the views of signoff4 it
-passes. The reports need sign-off's ``ir`` folder of the same layout, so
-``make handoff`` runs after the sign-off.
+``scripts/check_handoff.py`` runs at the end of ``make handoff``. It fails on
+a missing or empty view, on a LEF pin that is missing, extra or off its pad's
+side, on a pinout entry without a pin shape at its bond pad, on a Liberty file
+that lacks a port, has another direction or was characterized at another
+corner, on a driver without parasitics in a timing session, on a netlist port
+that is missing or an instance that shares its name with a net, on constraints
+other than those that the layout was built with, on a GDS whose top cell or
+size is wrong, on a workload SAIF with a line that it cannot read, a net whose
+times do not add up to the run, ``clk_core`` toggling less than its period
+gives, or more than 5% of the netlist's nets without activity, on a drop or
+current report without its pass line, on a BIST log without ``DONE`` alone in
+``BIST_STATUS`` and the bench's pass, and on a manifest entry whose sum
+differs. It was seen to fail on a SAIF cut short, with a wrong ``clk_core``
+count and with a foreign line, and on a drop report with a failure line, a
+BIST log without the bench's pass and a missing current report. On the views
+of the layout of signoff9 it passes. The reports need sign-off's ``ir`` folder
+of the same layout, so ``make handoff`` runs after the sign-off.

@@ -30,22 +30,22 @@ Ports
      - in
      - 1
      - ``clk_smp``
-     - west, north-west
+     - west
    * - ``smp_gate``
      - in
      - 2
      - ``clk_smp``; burst gate, bit c for channel c
-     - west, north-west
+     - west
    * - ``smp_gap_end``
      - in
      - 2
      - ``clk_smp``; gap-end strobe, bit c for channel c
-     - west, north-west
+     - west
    * - ``clk_mac``
      - out
      - 1
      - core/6, forwarded
-     - east, north-east
+     - east
    * - ``mac_data``
      - out
      - 16
@@ -60,7 +60,7 @@ Ports
      - out
      - 4
      - ``clk_mac``
-     - east, north-east
+     - east
    * - ``clk_core``
      - in
      - 1

@@ -10,14 +10,15 @@ A burst equalizer trains on the preamble and delivers 8-bit soft decisions to
 the MAC over a bus-invert coded output bus.
 
 The chip is built in IHP SG13G2 as one flat level, ``brx_chip``, with 78 pads,
-seven SRAM macros and about 32,000 standard cells. The core, ``brx_core``,
-runs from one clock of 122.88 MHz, which is 24 times the symbol rate and six
-times the sample bus rate.
+seven SRAM macros and about 66,000 standard cells (63,400 logic cells,
+buffers and ties aside). The core, ``brx_core``, runs from one clock of
+122.88 MHz, which is 24 times the symbol rate and six times the sample bus
+rate.
 
 The ports, registers and every rule that a test needs are given in the
-interface description (``doc/interface.rst``). The units' own chapters are in
-``doc/units/``. This chapter gives the structure, the clocking, the resets,
-the memories, the floorplan and the budgets.
+interface description, and each unit has a chapter of its own. This chapter
+gives the structure, the memories, the clocking, the resets, the modes and
+test.
 
 Data flow
 ---------
@@ -115,10 +116,10 @@ Predictor order
 ~~~~~~~~~~~~~~~
 
 ``PRED_ORDER`` is the synthesis parameter of predictor order, accepted from 8
-to 12 and planned at 10. It sets the number of lags, delay-line stages and
-tap registers. The run-time order (register ``CTRL.ORDER``) may be set from 1
-to ``PRED_ORDER``, and the lanes hold one sample per six cycles at every
-run-time order.
+to 12, planned at 10 and set to 8, the order nearest the planned size. It sets
+the number of lags, delay-line stages and tap registers. The run-time order
+(register ``CTRL.ORDER``) may be set from 1 to ``PRED_ORDER``, and the lanes
+hold one sample per six cycles at every run-time order.
 
 Numeric formats
 ~~~~~~~~~~~~~~~
@@ -162,8 +163,9 @@ high, and passes the BIST ports through. Each read port feeds a register in
 the wrapper with no logic in between, so read data is available two cycles
 after the cycle that presents the read. The macros have no conflict
 handling, so a read and a write of one address in one cycle on the two ports
-of a two-port macro must never happen. Each wrapper carries an assertion of
-that rule, and every shared port below states why it cannot happen.
+of a two-port macro must never happen. Each two-port wrapper carries an
+assertion of that rule, and the interface description (Shared resources)
+states for every shared port why it cannot happen.
 
 .. list-table::
    :header-rows: 1
@@ -224,9 +226,10 @@ Clocks
      - the MAC's capture of ``mac_*``
 
 Crossings use only the wrapped synchronizer (``brx_sync``, two stages), the
-sample FIFO and a request and acknowledge handshake between the ring and the
-core. Clock gates use the wrapped ``sg13g2_slgcp_1`` (``brx_clock_gate``),
-whose test enable is driven by ``test_mode``.
+reset synchronizers (``brx_reset_sync``), the sample FIFO and a request and
+acknowledge handshake between the ring and the core. Clock gates use the
+wrapped ``sg13g2_slgcp_1`` (``brx_clock_gate``), whose test enable is driven
+by ``test_mode``.
 
 ``clk_mac`` is high for three core cycles and low for three. The MAC bus
 registers are clocked by ``clk_core`` and load four core cycles ahead of the

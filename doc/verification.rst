@@ -30,12 +30,12 @@ after a ``clk_smp`` edge or at a chosen ``clk_cfg`` cycle after a ring frame,
 ``bist_en`` changes, the reads behind the figures, and the end of the run.
 
 A ring frame is 32 rising edges of ``clk_cfg`` with ``cfg_frame`` high, most
-significant bit first, followed by the edge that ends it and 12 cycles with
-``cfg_frame`` low. A read is a read command followed by a frame whose
-command bits 23:16 are not zero, which the chip ignores and which carries
-the answer out. The answer must repeat the command in bits 31:16. A read
-sent while the core is in reset must come back unchanged, data bits
-included.
+significant bit first, followed by the edge that ends it and 13 cycles with
+``cfg_frame`` low, one more than the interface description requires. A read is
+a read command followed by a frame whose command bits 23:16 are not zero,
+which the chip ignores and which carries the answer out. The answer must
+repeat the command in bits 31:16. A read sent while the core is in reset must
+come back unchanged, data bits included.
 
 Checks
 ------
@@ -81,22 +81,23 @@ These checks run in every run.
      - A run that is still going at 1.5 times its planned length plus
        800 us fails.
 
-Where a run resets the chip in mid-burst, the gate stays high until the
-reset has landed at the latest and falls while the reset is still held.
-A reset may cut a burst that is open when the reset lands, or that ended
-less than 900 words (44 us) before, since the equalizer lags its input by up
-to about 175 symbols. Such a burst must either arrive whole, or arrive as a
-leading part of the model's burst closed by an abort beat, or not start at
-all. The ``ABORT`` bits of ``STATUS`` are not compared where such a burst
-exists, because the model cannot tell which of the three happened. A hard
-reset closes an open burst without an abort beat, so the testbench takes a
-burst that is open at ``rst_n`` as cut there.
+Where a run resets the chip in mid-burst, the gate stays high until the reset
+has landed at the latest and falls while the reset is still held. A reset may
+cut a burst that is open when the reset lands, or that ended less than 900
+words (44 us) before, since the equalizer lags its input by up to about 222
+symbols (equalizer chapter, Burst queue). Such a burst must either arrive
+whole, or arrive as a leading part of the model's burst closed by an abort
+beat, or not start at all. The ``ABORT`` bits of ``STATUS`` are not compared
+where such a burst exists, because the model cannot tell which of the three
+happened. A hard reset closes an open burst without an abort beat, so the
+testbench takes a burst that is open at ``rst_n`` as cut there.
 
 Runs
 ----
 
 Each run is selected by ``+test=<run>``. The sign-off runs add
-``+period_ns=8.138``. Lengths are those of the cases for order 10.
+``+period_ns=8.138``. Lengths are those of the order-8 cases, six core cycles
+a stimulus word.
 
 .. list-table::
    :header-rows: 1
@@ -109,13 +110,13 @@ Each run is selected by ``+test=<run>``. The sign-off runs add
      - QPSK on channel 0, 16-QAM on channel 1, one tone and two tones of
        ingress, six bursts a channel after gaps of 90 us, which are shorter
        than the window, with a change of the ingress after the third
-     - 103,000
+     - 102,000
      - S3
    * - ``qam64``
      - 64-QAM on both channels, then ingress that fades evenly from 400 to
        200 LSB over the next window, after which the solve must not be
        abandoned
-     - 75,000
+     - 74,000
      - S2
    * - ``carrier``
      - 64-QAM on channel 0 under a steady carrier of 400 LSB at band centre,
@@ -127,7 +128,7 @@ Each run is selected by ``+test=<run>``. The sign-off runs add
        channel's burst, so that accumulation, solving, cancellation and
        equalization overlap, with two tones of ingress that reach 500 LSB;
        measures ``sample_interval_cycles``
-     - 81,000
+     - 80,000
      - R9, R12
    * - ``throughput``
      - order ``PRED_ORDER``, channel tags in runs of one to eight words of
@@ -143,15 +144,17 @@ Each run is selected by ``+test=<run>``. The sign-off runs add
      - 78,000
      - R4
    * - ``ring``
-     - every register after reset, write and read back, an unlisted
+     - every register after reset except ``SAMPLES_LO`` and ``PS_DATA``,
+       write and read back, an unlisted
        address, the preamble store's address increment and wrap, a read
        dropped while the core is in reset, ``DROPPED`` and its clearing,
-       ``RW1C`` clearing of ``STATUS`` bit by bit
+       ``RW1C`` clearing of one ``STATUS`` bit and then of the rest
      - 60,000
      - R1
    * - ``order``
      - run-time order changes to 4, 1 and 15 (taken as ``PRED_ORDER``), each
-       followed by a fresh window, a solve and bursts
+       read back as the order in use and followed by a fresh window, a solve
+       and bursts
      - 144,000
      - R2
    * - ``bist``
@@ -166,7 +169,7 @@ Each run is selected by ``+test=<run>``. The sign-off runs add
      - core soft reset, sample soft reset (with bursts open on both
        channels) and both together in mid-burst, each soft reset alone six
        times in successive phases of the sample clock, ``rst_n`` in
-       mid-burst (held 2 us) and for 300 ns in each core cycle of a sample
+       mid-burst (held 2 us) and for 200 ns in each core cycle of a sample
        transfer, ``rst_n`` in each of the 12 ``clk_cfg`` cycles after a ring
        write, a ring access directly after each reset, and bursts after them
      - 107,000
@@ -222,14 +225,14 @@ that did not advance, fails instead of printing the figure.
 Decisions against the transmitted symbols
 -----------------------------------------
 
-The bench compares every soft decision with the model bit for bit, so the
-chip decides exactly as the model does. Only the ``carrier`` run also
-compares its 64-QAM burst with the transmitted symbols, and prints the
-count as ``transmitted_symbol_errors``, whose goal is none (design review
-S1). The case generator counts the same for every burst that the model
-decodes, and prints it for each run (``python3 tests/gen_cases.py --order
-8``). At order 8 the model, and therefore the chip, decides these payload
-symbols wrongly:
+The bench compares every soft decision with the model bit for bit, so the chip
+decides exactly as the model does. Only the ``carrier`` run also compares its
+64-QAM burst with the transmitted symbols, and prints the count as
+``transmitted_symbol_errors``, whose goal is none (design review S1). The case
+generator counts the same for every burst that the model decodes and that no
+reset can cut, and prints it for each run (``python3 tests/gen_cases.py
+--order 8``). At order 8 the model, and therefore the chip, decides these
+payload symbols wrongly:
 
 .. list-table::
    :header-rows: 1
@@ -282,8 +285,9 @@ the 64-QAM bursts of ``workload`` have 96 to 198 of 260 wrong and the
 16-QAM burst of ``long_gap`` 65 of 100. The other errors are in the first
 burst of each channel of ``basic`` (24 and 48 of 60), which starts before
 the channel's first solve has loaded and so runs with zero taps, in the
-burst of ``protocol`` that meets stale taps on purpose (42 of 60), and in
-the 64-QAM bursts of ``qam64`` (20 to 58 of 150).
+burst of ``protocol`` that meets stale taps on purpose (42 of 60), in the
+64-QAM bursts of ``qam64`` (20 to 58 of 150), and in the weak QPSK burst of
+``long_gap`` (2 of 100).
 
 ``tests/decision_probe.py`` sets these figures against floating-point
 references. It takes each burst's canceled samples from the model and
@@ -413,22 +417,25 @@ chip took first after reset, and a ring write then clears ``STATUS``.
 Reset lengths
 -------------
 
-The interface description does not yet give the minimum length of each
-reset. The testbench holds ``rst_n`` low for 300 ns, which covers two
-synchronizer stages of the slowest clock, ``clk_cfg``, plus one cycle of
-alignment. A soft reset lasts one ring frame, the minimum that the ring's
-own stage allows. After ``rst_n`` rises, the first ring frame shifts on the
-third rising edge of ``clk_cfg``, which is the first edge after the ring's
-reset synchronizer has released.
+The interface description gives the minimum length of each reset. Every
+``rst_n`` pulse of a run's script lasts 200 ns, that minimum, except the one
+that must cut a burst while its gate is high, which lasts 2 us. The resets
+before the identity read and before the stream last 400 ns. A soft reset is
+set by one ring frame and released by the next, so it lasts a frame and the
+gap after it, about 4.6 us against the minimum of 4.4 us. After ``rst_n``
+rises, the first ring frame shifts on the third rising edge of ``clk_cfg``,
+which is the first edge after the ring's reset synchronizer has released.
 
 Regenerating the cases
 ----------------------
 
 .. code-block:: text
 
-   make -f tests/cases.mk cases PRED_ORDER=10
+   make -f tests/cases.mk cases
 
-The cases of another order go to ``tests/cases/order<P>/``. The target
+This writes the cases of order 8, the chip's order, and ``PRED_ORDER=<P>``
+writes those of another order. Each order's cases go to
+``tests/cases/order<P>/``. The target
 ``bench-sim`` of the same file runs every run in the simulator that the
 project's tool settings name.
 
@@ -436,15 +443,15 @@ Four-state simulation
 ---------------------
 
 The testbench ``brx_xprop_tb`` (``tb/brx_xprop_tb.sv``) starts ``brx_chip``
-from unknown state, with no random or zero initialization, once on the RTL
-and once on the synthesized netlist with the kit's cell, pad and memory
-models and the cell timing off. ``rst_n`` is held low for 300 ns, the length
-given under Reset lengths, while ``clk_core`` (8.138 ns), ``clk_smp`` (six
-core periods) and ``clk_cfg`` (100 ns) run from unrelated start offsets.
-After the release the sample bus carries gap samples of both channels with
-no gate and no strobe, and the ring reads ``ID``, so that ``cfg_out``
-carries an answer from the core domain. The run lasts 20 us after the
-release.
+from unknown state, with no random or zero initialization, once on the RTL and
+once on the synthesized netlist with the kit's cell, pad and memory models and
+the cell timing off. ``rst_n`` is held low for 200 ns, the minimum that the
+interface description gives (Reset lengths), while ``clk_core`` (8.138 ns),
+``clk_smp`` (six core periods) and ``clk_cfg`` (100 ns) run from unrelated
+start offsets. After the release the sample bus carries gap samples of both
+channels with no gate and no strobe, and the ring reads ``ID``, so that
+``cfg_out`` carries an answer from the core domain. The run lasts 20 us after
+the release.
 
 .. list-table::
    :header-rows: 1
@@ -554,13 +561,13 @@ on a broken copy of its input, to show that it fails.
      - a netlist path that does not exist
      - fails, the target stops before the simulation
    * - Chain trace
-     - the CI placement
+     - the CI placement of the RTL as first frozen
      - pass, chain 0 has 4,108 flops and two lockup latches
        (``clk_cfg`` to ``clk_smp`` and ``clk_smp`` to ``clk_core``), chain 1
        has 4,108 flops in ``clk_core`` alone, as in the stitch report; all
        8,216 scan flops are on a chain
    * - Scan shift
-     - the CI placement
+     - the CI placement of the RTL as first frozen
      - pass, both chains shift 4,108 flops and return the pattern intact
    * - Chain trace
      - a copy with the scan data pin of chain 1's 2,001st flop tied low
@@ -591,10 +598,15 @@ on a broken copy of its input, to show that it fails.
      - fails, not equivalent (exit 1)
    * - Four-state, RTL and netlist; scan shift; equivalence
      - the RTL after the equalizer change and the routed netlist of
-       signoff7
+       signoff7, and again of the layout rebuilt for signoff8
      - pass; chain 0 has 4,549 flops and two lockup latches, chain 1 4,548
        flops, all 9,097 scan flops on a chain, and both return the pattern
        intact; equivalent (exit 0) with ``scan_en`` held low
+   * - Four-state, RTL and netlists, ``rst_n`` held for the minimum of
+       200 ns
+     - the RTL, the synthesized netlist and the routed netlist of the
+       layout rebuilt for signoff8
+     - pass, every output known from the release on
 
 Faults planted by sign-off
 --------------------------
@@ -643,15 +655,15 @@ own extraction, is already the flat timing, and sign-off reports its
 Surviving mutants
 -----------------
 
-The table lists every mutant that survived a mutation run at
-``PRED_ORDER`` 10 or 8 before the checks of this section were added. The
-testbench drives every pin and sees nothing inside the chip, so each
-survivor was either given a check at the pins or is listed with the reason
-why the pins cannot show it. The draw depends on the order, so a mutant that
-the current draw lacks was checked on a copy of the RTL with that change.
-The last run, at order 8 after the equalizer change (run record
-signoff7), caught 26 of 30 mutants over all modules (86.7%, two more proved
-equivalent by the mutation tool) and 18 of 20 in control logic (90.0%).
+The table lists every mutant that survived a mutation run at ``PRED_ORDER`` 10
+or 8 before the checks of this section were added. The testbench drives every
+pin and sees nothing inside the chip, so each survivor was either given a
+check at the pins or is listed with the reason why the pins cannot show it.
+The draw depends on the order, so a mutant that the current draw lacks was
+checked on a copy of the RTL with that change. The last run, at order 8 after
+the equalizer change (run record signoff9, with the same figures as signoff7
+and signoff8), caught 26 of 30 mutants over all modules (86.7%, two more
+proved equivalent by the mutation tool) and 18 of 20 in control logic (90.0%).
 
 .. list-table::
    :header-rows: 1

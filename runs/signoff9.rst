@@ -66,3 +66,8 @@ whole run, and both times it counts the 62 bond pads of the ring, which are
 the chip's ports on TopMetal2, as signal nets above Metal5. Its own wire
 lengths on TopMetal1 and TopMetal2 are zero. The row in ``signoff/pending``
 stays, with the project's layer check standing in.
+
+The check was run alone once more after this run, on the same folder's
+layout and the same signoff 1.6d (``--only routing``, 408 s). It failed in
+the same way, with 62 nets above Metal5 (``bist_en`` on TopMetal2 at
+1567.000 105.000 um first) and its other five items passing.

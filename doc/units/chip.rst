@@ -3,7 +3,7 @@ Chip top, resets and core wiring
 
 ``brx_chip`` is the die: one pad per signal bit, sixteen supply pads and the
 core ``brx_core`` (instance ``u_core``). Its ports are those of the interface
-description's port table, and its parameter ``PRED_ORDER`` (default 10) is
+description's port table, and its parameter ``PRED_ORDER`` (default 8) is
 passed to ``u_core``. The core's ports carry the same names as the chip's,
 and the pads sit between them with no other logic.
 

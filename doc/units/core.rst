@@ -50,9 +50,6 @@ for one cycle:
    * - ``word_strobe``
      - 2
      - ``smp_gap_end`` bits captured with the word, both channels
-   * - ``smp_reset``
-     - 1
-     - level: the FIFO is held in reset by the sample side
    * - ``fifo_overflow``
      - 1
      - pulse: a word was dropped
@@ -141,11 +138,15 @@ Unit connections
    * - ``brx_cfg_ring``
      - ``brx_resets``
      - ``soft_core_rst``, ``soft_smp_rst``, in the ``clk_cfg`` domain
+   * - ``brx_resets``
+     - ``brx_gap_acc``, ``brx_canceller``
+     - ``smp_reset`` level, high while the sample side is in reset
 
 Resets
 ------
 
-``brx_resets`` makes every reset from ``rst_n`` and the soft reset bits with
+``brx_resets`` makes every reset from ``rst_n``, the soft reset bits and the
+BIST hold ``dp_hold`` with
 ``brx_reset_sync`` cells (assertion asynchronous, release after two edges of
 the target clock). In test mode each output is ``rst_n`` itself.
 
@@ -163,14 +164,20 @@ the target clock). In test mode each output is ``rst_n`` itself.
      - ``rst_n``, ``soft_core_rst``, ``dp_hold``
    * - ``rst_smp_n``
      - sample
-     - ``rst_n``, ``soft_smp_rst``, ``rst_dp_n`` low
+     - ``rst_n``, ``soft_smp_rst``, ``soft_core_rst``, ``dp_hold``
    * - ``rst_fifo_rd_n``
      - core
-     - ``rst_dp_n`` low, or ``rst_n`` or ``soft_smp_rst`` through a core
-       synchronizer; ``smp_reset`` is this without ``rst_dp_n``
+     - ``rst_n``, ``soft_smp_rst``, ``soft_core_rst``, ``dp_hold``
+   * - ``smp_reset`` (active high)
+     - core
+     - ``rst_n``, ``soft_smp_rst``
    * - ``rst_cfg_n``
      - ring
      - ``rst_n``
 
-``brx_cfg_ring`` and ``brx_mbist`` run on ``rst_hard_n``, as does the MAC
-side of ``brx_out_queue``. Every other unit runs on ``rst_dp_n``.
+The ring's link runs on ``rst_cfg_n`` and its register file on
+``rst_hard_n``, with status and counters on ``rst_dp_n``. ``brx_mbist`` and
+the MAC side of ``brx_out_queue`` run on ``rst_hard_n``, and the sample
+interface on ``rst_smp_n`` and ``rst_fifo_rd_n``, with its sample counter on
+``rst_dp_n``. Every other unit runs on
+``rst_dp_n``.

@@ -66,9 +66,8 @@ Ports
      - 64
      - read data of ``u_ac``, shared with the solver
 
-The port ``smp_reset`` is not in the list of the gap accumulator's inputs in
-the core structure. It is needed so that the gap accumulator and the canceller
-agree on when a burst is open after the sample side is reset.
+The port ``smp_reset`` lets the gap accumulator and the canceller agree on
+when a burst is open after the sample side is reset.
 
 Window rules
 ------------
@@ -160,7 +159,8 @@ last four cycles. A window is cleared as its average is written. With G =
      - Cycle
    * - first read of ``u_ac`` for the fold
      - t+7
-   * - last write of the fold
+   * - end of the fold (lags above ``PRED_ORDER`` are not written, so the
+       last write comes earlier)
      - t+6+8G
    * - ``solve_req`` pulse
      - t+8+8G
@@ -177,8 +177,8 @@ pulses.
 A fold must have read a channel's window before that channel adds new
 products. The P gap samples skipped after a fold guarantee this. The first new
 product of a folded channel reaches its window at the end of cycle
-t+6(P+1)+2 or later, while the second fold of a double strobe writes its last
-lag in cycle t+7+16G (56 against 55 at ``PRED_ORDER`` 8, 80 against 71 at 12).
+t+6(P+1)+2 or later, while the second fold of a double strobe ends in cycle
+t+7+16G (56 against 55 at ``PRED_ORDER`` 8, 80 against 71 at 12).
 The first group, which holds lag 0, is written far earlier. An assertion in
 the RTL checks that no product reaches the window of a channel whose fold is
 being requested or cleared.

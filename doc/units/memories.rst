@@ -43,7 +43,8 @@ The clock-to-output figures are the macro datasheets' values at 1.08 V and
 Ports
 -----
 
-The two-port wrappers have ``ADDR_BITS`` of 9 (512 words) and 8 (256 words).
+The address is 9 bits wide in the 512-word wrapper and 8 bits in the
+256-word ones.
 
 .. list-table:: Two-port wrappers
    :header-rows: 1
@@ -66,7 +67,7 @@ The two-port wrappers have ``ADDR_BITS`` of 9 (512 words) and 8 (256 words).
      - port A enable, write enable, read enable
    * - ``a_addr``
      - in
-     - ``ADDR_BITS``
+     - 9 or 8
      - port A address
    * - ``a_din``
      - in
@@ -98,8 +99,8 @@ The two-port wrappers have ``ADDR_BITS`` of 9 (512 words) and 8 (256 words).
 The one-port wrappers have the same ports without the ``a_`` and ``b_``
 prefixes (``men``, ``wen``, ``ren``, ``addr``, ``din``, ``dout``, ``bist_en``,
 ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din``), with
-``ADDR_BITS`` of 6 and 64-bit data for ``brx_sram_1p_64x64`` and ``ADDR_BITS``
-of 8 and 16-bit data for ``brx_sram_1p_256x16``.
+a 6-bit address and 64-bit data for ``brx_sram_1p_64x64`` and an 8-bit
+address and 16-bit data for ``brx_sram_1p_256x16``.
 
 Timing
 ------
@@ -117,8 +118,8 @@ A port with ``men``, ``wen`` and ``ren`` all high writes and returns the
 written word (write-through). No unit uses this.
 
 The read register is the only load of the macro output, and it is placed
-beside the macro's pins. The slow-corner budget of that path is given in the
-specification's budget table.
+beside the macro's pins. Its clock lead over the macro is given in the clock
+tree description (Targets).
 
 Conflicts
 ---------

@@ -117,7 +117,7 @@ side of both crossings. The read side may leave reset up to two ``clk_smp``
 cycles before the write side, and then sees an empty FIFO.
 
 ``smp_reset`` of the core structure is made by the reset controller from
-the same sources as ``rst_fifo_rd_n``. This unit neither uses nor drives
+``rst_n`` and ``RING_CTRL.SMP_RST`` only. This unit neither uses nor drives
 it.
 
 Verification

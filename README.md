@@ -18,13 +18,14 @@ for the equalizer, whose filters are now preset from the canceller's taps
 (design review S1), and the layout was rebuilt at the fixed outline, last
 with balanced trees for the sample and ring clocks. It is routed to a filled
 GDS with its seal ring, and the whole sign-off gives SIGNOFF OPEN with 30
-checks passed ([runs/signoff9](runs/signoff9.rst)). Every check passes
-(function and the goal on decisions under a strong carrier, timing in every
-mode and corner, static drop, DRC with density rules, LVS, antennas,
+checks passed ([runs/signoff9](runs/signoff9.rst)). Every applicable check
+passes (function and the goal on decisions under a strong carrier, timing
+in every mode and corner, static drop, DRC with density rules, LVS, antennas,
 equivalence, gate-level simulation with BIST on the final netlist, coverage,
 mutants, the three planted faults and the comparison with the run record)
 except one item listed in `signoff/pending`: sign-off counts the bond pads
-as signal wiring above Metal5.
+as signal wiring above Metal5. Three checks do not apply: frozen and
+rebuilt, which judge an ECO, and levels, which judges a hierarchy.
 
 ## Targets and results
 
@@ -38,7 +39,7 @@ project's scripts on that layout (`make -k signoff-scripts`). No RTL,
 constraint or layout script changed between `db18a95` and `f9a4ae1`.
 `.ci/run` passed 5 of 5 steps in a fresh clone of commit `db18a95` with an
 empty HOME, in 16 minutes beside a layout run, and the project's CI passed
-on commit `f9a4ae1` in 1,142 s.
+on commit `f9a4ae1` in 1,142 s and on commit `76d8187` in 940 s.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
@@ -70,28 +71,30 @@ on commit `f9a4ae1` in 1,142 s.
 ## What is closed and what is open
 
 Closed: the specification and interface description, the bit-exact model,
-the RTL of every unit at full size, frozen again after the equalizer
-change, the self-checking testbench (twelve runs, all bit-exact with the
-model), the goal on decisions under a strong carrier, coverage and mutants,
-constraints for the three modes, synthesis, the floorplan with its frozen
-outline, pad ring, power grid, scan insertion, the designed clock trunk,
-routing, antenna repair, fill, GDS, DRC, LVS, equivalence, static drop, the
-grid's current density, and the hand-off views, with the power-virus
-activity as SAIF, the drop reports at 1.25 times its power and a BIST run on
-the routed netlist, and three faults special to the chip that sign-off plants
-and that the bench and the project's own checks catch (verification plan,
-Faults planted by sign-off). `make signoff` rebuilds all of it from a clean
-checkout.
+the RTL of every unit at full size, frozen again after the equalizer change,
+the self-checking testbench (twelve runs, all bit-exact with the model), the
+goal on decisions under a strong carrier, coverage and mutants, constraints
+for the three modes, synthesis, the floorplan with its frozen outline, pad
+ring, power grid, scan insertion, the designed clock trunk, routing (but for
+sign-off's top-layer item below), antenna repair, fill, GDS, DRC, LVS,
+equivalence, static drop, the grid's current density, and the hand-off
+views, with the power-virus activity as SAIF, the drop reports at 1.25 times
+its power and a BIST run on the routed netlist, and three faults special to
+the chip that sign-off plants and that the bench and the project's own
+checks catch (verification plan, Faults planted by sign-off). `make signoff`
+rebuilds all of it from a clean checkout.
 
 Open, each listed in `signoff/pending` or in the run records:
 
 - Sign-off's top-layer check counts the 62 bond pads (the ports, on
   TopMetal2) as signal wiring above Metal5 (a `tool:` row, retried on
   signoff 1.6d in signoff4 to signoff9 and twice in
-  [runs/routing1](runs/routing1.rst), and alone once more before
-  signoff9); sign-off's own wire lengths on
-  TopMetal1 and TopMetal2 are zero, and the project's layer check shows no
-  signal wire above Metal5.
+  [runs/routing1](runs/routing1.rst), and alone before and after
+  signoff9); sign-off's own wire lengths on TopMetal1 and TopMetal2 are
+  zero, and the project's layer check shows no signal wire above Metal5.
+  The limit's source, the specification's rule that signals route on
+  Metal1 to Metal5, concerns wiring, while the check also counts every
+  port, and a die's ports are its bond pads.
 - The receiver still decides some symbols wrongly where no goal judges it.
   Over all the bench's runs the model, which the chip matches bit for bit,
   decides 823 of 4,840 payload symbols wrongly (2,515 before the equalizer
@@ -137,9 +140,10 @@ Open, each listed in `signoff/pending` or in the run records:
 
 `make test` runs the landing checks: the bench, coverage and mutants under
 sign-off, synthesis and placement with the flow checks and the floorplan
-check, the early sign-off on the placed design, and equivalence of the placed
-netlist. `.ci/run` calls it step by step. `make signoff` builds the design to
-GDS and runs the whole sign-off. `make unit` runs the unit benches against
+check, the early sign-off on the placed design, equivalence of the placed
+netlist, and the four-state and scan shift simulations. `.ci/run` calls it
+step by step. `make signoff` builds the design to GDS and runs the whole
+sign-off. `make unit` runs the unit benches against
 the unit models, and `make cases` regenerates the bench's cases from the
 model.
 
@@ -147,7 +151,8 @@ The project needs the machine's `signoff` command, which is the sign-off of
 record: only its SIGNOFF PASS is signed off. The synthesis, place-and-route,
 simulation and equivalence tools, their versions and which step each runs
 are listed in [tools/README.rst](tools/README.rst). Everything else is
-OpenROAD-flow-scripts with the IHP SG13G2 kit, Python 3 and Verilator.
+OpenROAD-flow-scripts with the IHP SG13G2 kit, KLayout, ImageMagick,
+Python 3 and Verilator.
 
 ## Documents
 
