@@ -324,23 +324,23 @@ gain that its output shows over the preamble, and sets each feedback tap
 to the canceller's response after that filter, sampled by the transmit
 pulse at that many symbols. The last column counts the burst words whose I
 or Q sits at the limit of the 10-bit input, on both channels
-(``python3 tests/decision_probe.py --out DIR``, about 3 s):
+(``python3 tests/decision_probe.py --out DIR``, about 10 s):
 
 .. code-block:: text
 
-    run           symbols   model      ls    nlms      np  preset  clipped input
-    basic             720      72      18     291      85      66  0 of 1824
-    qam64             600     133       1     530     540      14  0 of 1392
-    carrier           300       0       6     180     214       0  0 of 680
-    workload         1040     509     615     967     959     513  136 of 2208
-    throughput        280       0       0     108      94       0  0 of 624
-    solver            240       0       0       0       0       0  0 of 608
-    order             400       0       0      98       1       0  0 of 1056
-    bist              120       0       0       0       1       0  0 of 559
-    resets            400       0       0       0       0       0  0 of 2026
-    long_gap          200      67      81     148     133     118  33 of 448
-    protocol          540      42       1      99      17      12  0 of 1337
-    all              4840     823     722    2421    2044     723
+    run           symbols   model      ls    nlms      np  preset   train  clipped input
+    basic             720      72      18     291      85      66      61  0 of 1824
+    qam64             600     133       1     530     540      14      22  0 of 1392
+    carrier           300       0       6     180     214       0       0  0 of 680
+    workload         1040     509     615     967     959     513     498  136 of 2208
+    throughput        280       0       0     108      94       0       0  0 of 624
+    solver            240       0       0       0       0       0       0  0 of 608
+    order             400       0       0      98       1       0       0  0 of 1056
+    bist              120       0       0       0       1       0       0  0 of 559
+    resets            400       0       0       0       0       0       0  0 of 2026
+    long_gap          200      67      81     148     133     118      73  33 of 448
+    protocol          540      42       1      99      17      12      40  0 of 1337
+    all              4840     823     722    2421    2044     723     694
 
 The columns show why the planned equalizer, an 8-tap feedforward filter
 and the 2-tap noise predictor trained by LMS from a centre tap, decided
@@ -359,6 +359,21 @@ every run without clipping but ``basic``, ``qam64`` and ``protocol``
 without error, and leaves 100 more wrong than the floating-point preset,
 119 of them in ``qam64``. The specification sets no error rate, and no
 limit or goal but the ``carrier`` goal judges these figures.
+
+The loss in ``qam64`` comes mainly from the training step. The preamble of 24
+symbols trains the feedforward taps with a step eight times the payload's (a
+shift smaller by the gear of 3), and that step is set from the bit lengths of
+the sample power and of the preamble length, which can halve it. The taps then
+leave their preset little before the payload, and the wrong decisions come in
+runs. The feedback taps also adapt at the training step. The column ``train``
+is the model itself with a gear of 4, which doubles the training step, and the
+feedback taps held until the first payload decision (``equalize_burst`` with
+``training_gear`` and ``feedback_in_training``). It leaves 22 of the 600
+decisions of ``qam64`` wrong and keeps every other run at or below the model's
+count but ``long_gap``. In the RTL this is the gear constant of the step
+shifts in ``brx_equalizer`` and a training term in the feedback unit's tap
+update. The change would reopen the frozen RTL and need a new layout and
+sign-off, so it is not made.
 
 Model composition
 -----------------

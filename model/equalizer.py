@@ -188,7 +188,8 @@ def level_of(d):
     return tuple(max(-7, min(7, round_shift(part, 8))) for part in d)
 
 
-def equalize_burst(samples, preamble, cfg, canceller_taps, trace=None):
+def equalize_burst(samples, preamble, cfg, canceller_taps, trace=None, training_gear=TRAINING_GEAR,
+                   feedback_in_training=True):
     """Soft decisions of one burst, one (I, Q) pair per payload symbol.
 
     canceller_taps are the canceller's taps a_1 up in Q4.11 as the burst
@@ -248,11 +249,12 @@ def equalize_burst(samples, preamble, cfg, canceller_taps, trace=None):
 
     for k in range(symbols):
         # lms step from the previous symbol
-        step = ffe_step - TRAINING_GEAR if k <= pre_len else ffe_step
+        step = ffe_step - training_gear if k <= pre_len else ffe_step
         for j in range(FFE_TAPS):
             ffe[j] = update(ffe[j], u1, sample(2 * k + 1 - j), step)
-        for i in range(FEEDBACK_TAPS):
-            feedback[i] = update(feedback[i], u1, levels[i + 1], step - FEEDBACK_STEP_OFFSET)
+        if feedback_in_training or k > pre_len:
+            for i in range(FEEDBACK_TAPS):
+                feedback[i] = update(feedback[i], u1, levels[i + 1], step - FEEDBACK_STEP_OFFSET)
         noise[0] = update(noise[0], e1, u2, np_step)
         noise[1] = update(noise[1], e1, u3, np_step)
 

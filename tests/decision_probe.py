@@ -137,6 +137,14 @@ def preset(samples, symbols, pre_len, modulation, canceller, step=0.5, payload_s
     return wrong
 
 
+# the model itself with a training step twice as large and the feedback taps
+# held until the first payload decision
+def stronger_training(burst, plan):
+    soft = eq.equalize_burst(burst.samples, burst.preamble, burst.cfg, burst.canceller_taps,
+                             training_gear=eq.TRAINING_GEAR + 1, feedback_in_training=False)
+    return gen_cases.decision_errors(argparse.Namespace(symbols=soft), plan)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--order", type=int, default=8)
@@ -144,7 +152,7 @@ def main():
     parser.add_argument("--out", type=Path, default=Path("build/decision_probe"))
     arguments = parser.parse_args()
 
-    totals = [0] * 6
+    totals = [0] * 7
     by_run = {}
 
     def count(bursts, plans):
@@ -159,8 +167,9 @@ def main():
                        normalized_lms(samples, symbols, plan.pre_len, plan.modulation),
                        noise_predictive(samples, symbols, plan.pre_len, plan.modulation),
                        preset(samples, symbols, plan.pre_len, plan.modulation,
-                              [complex(i, q) / TAP_UNIT for i, q in burst.canceller_taps])]
-            row = by_run.setdefault(current[0], [0] * 6)
+                              [complex(i, q) / TAP_UNIT for i, q in burst.canceller_taps]),
+                       stronger_training(burst, plan)]
+            row = by_run.setdefault(current[0], [0] * 7)
             for index, figure in enumerate(figures):
                 row[index] += figure
                 totals[index] += figure
@@ -184,8 +193,9 @@ def main():
         current[0] = name
         gen_cases.generate(name, arguments.order, arguments.out)
 
-    widths = (9, 8, 8, 8, 8, 8)
-    print(f"{'run':<12}{'symbols':>9}{'model':>8}{'ls':>8}{'nlms':>8}{'np':>8}{'preset':>8}  clipped input")
+    widths = (9, 8, 8, 8, 8, 8, 8)
+    print(f"{'run':<12}{'symbols':>9}{'model':>8}{'ls':>8}{'nlms':>8}{'np':>8}{'preset':>8}{'train':>8}"
+          "  clipped input")
     for name, row in by_run.items():
         at_limit, burst_words = clipping[name]
         print(f"{name:<12}" + "".join(f"{figure:>{width}}" for figure, width in zip(row, widths))

@@ -101,7 +101,12 @@ Open, each listed in `signoff/pending` or in the run records:
   change), most of them in the two runs whose input clips; the 64-QAM
   bursts of `qam64` have 20 to 58 of 150 wrong, where the floating-point
   form of the same preset leaves 14 of 600 (verification plan, Decisions
-  against the transmitted symbols). The specification sets no error rate.
+  against the transmitted symbols). The cause is mainly the equalizer's
+  training step: in the model, a training step twice as large with the
+  feedback taps held until the payload leaves 22 of the 600 wrong. That
+  change is small in the RTL but would reopen the frozen RTL and need a new
+  layout and sign-off, and it is not made. The specification sets no error
+  rate.
 - The equalizer change takes the channel's placement density to 63.1%, with
   the region limits raised to 65% and 55% to hold it at the frozen outline
   (floorplan, Bands, strips and channel). Its worst lag, with both channels
