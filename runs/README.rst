@@ -180,3 +180,12 @@ routing, and DRC the markers that detailed routing leaves.
      - as signoff8
      - 0 router markers; DRC clean
      - as signoff8
+   * - :doc:`signoff10`
+     - whole sign-off after the order run's read-back check, on the same
+       layout; 30 checks pass
+     - +0.104 ns (every mode and corner)
+     - 0
+     - +0.047 ns
+     - as signoff8
+     - 0 router markers; DRC clean
+     - as signoff8

@@ -18,7 +18,7 @@ for the equalizer, whose filters are now preset from the canceller's taps
 (design review S1), and the layout was rebuilt at the fixed outline, last
 with balanced trees for the sample and ring clocks. It is routed to a filled
 GDS with its seal ring, and the whole sign-off gives SIGNOFF OPEN with 30
-checks passed ([runs/signoff9](runs/signoff9.rst)). Every applicable check
+checks passed ([runs/signoff10](runs/signoff10.rst)). Every applicable check
 passes (function and the goal on decisions under a strong carrier, timing
 in every mode and corner, static drop, DRC with density rules, LVS, antennas,
 equivalence, gate-level simulation with BIST on the final netlist, coverage,
@@ -32,11 +32,13 @@ rebuilt, which judge an ECO, and levels, which judges a hierarchy.
 Figures are from the run named in each row: `bench` is the bench under
 sign-off, `signoff8` the whole sign-off with `--record` on the layout that
 `make synth` and `make pnr-final PNR_RUN=final` built from an empty folder
-in a fresh clone of commit `db18a95`, `signoff9` the whole sign-off with
-the configuration of commit `f9a4ae1` (the planted faults added) on that
-same layout, which gave every figure of signoff8 again, and `own` the
-project's scripts on that layout (`make -k signoff-scripts`). No RTL,
-constraint or layout script changed between `db18a95` and `f9a4ae1`.
+in a fresh clone of commit `db18a95`, `signoff9` and `signoff10` the whole
+sign-off with the configurations of commits `f9a4ae1` (the planted faults
+added) and `5288229` (the order run's read-back check) on that same layout,
+each of which gave every figure of signoff8 again, and `own` the project's
+scripts on that layout (`make -k signoff-scripts`). No RTL, constraint or
+layout script changed between `db18a95` and `4e38051`, and every file that
+sign-off reads is the same at `5288229` and `4e38051`.
 `.ci/run` passed 5 of 5 steps in a fresh clone of commit `db18a95` with an
 empty HOME, in 16 minutes beside a layout run, and the project's CI passed
 on commit `f9a4ae1` in 1,142 s and on commit `76d8187` in 940 s.
@@ -47,25 +49,25 @@ on commit `f9a4ae1` in 1,142 s and on commit `76d8187` in 940 s.
 | Solver, idle | 1,000 cycles or less from the strobe | 470 | bench `solver` |
 | Solver, two strobes together | 2,457 cycles (20 us) or less | 865 | bench `solver` |
 | Decisions under a strong carrier | all correct | 0 of 200 wrong (175 before the equalizer change) | bench `carrier` |
-| Static drop, worst rail, 1.25 times the virus power | 2% (1.6% at 1x) | 0.14% (1.32 mV, 0.11% at 1x, VSS); VDD 0.10% | signoff9 `ir` (46.4 mW workload), own drop report on signoff9 |
+| Static drop, worst rail, 1.25 times the virus power | 2% (1.6% at 1x) | 0.14% (1.32 mV, 0.11% at 1x, VSS); VDD 0.10% | signoff10 `ir` (46.4 mW workload), own drop report on signoff10 |
 | Clock buffers and gates, 1.25 times | 1.5% | 0.14%, worst of 1,995 clock cells | own drop report |
-| Grid current density, 1.25 times the virus current | none stated; held to the technology LEF's DC limits | 25.8% of the limit at worst (a cell's Metal1 pin); grid wires at 25.0% or under, vias at 16.1% or under | own current-density report on signoff9 (and on the rebuild of signoff8) |
+| Grid current density, 1.25 times the virus current | none stated; held to the technology LEF's DC limits | 25.8% of the limit at worst (a cell's Metal1 pin); grid wires at 25.0% or under, vias at 16.1% or under | own current-density report on signoff10 (and on the rebuild of signoff8) |
 | Insertion delay from the pad | 3.5 ns | 2.30 ns (clk_core); clk_smp 1.26 ns, clk_cfg 0.85 ns | own clock report (slow) |
 | Skew, macro clock pins included | 0.6 ns | clk_core 0.42 ns, clk_smp 0.12 ns, clk_cfg 0.08 ns (sign-off's own figure reads 0.64 ns, see below) | own clock report (slow) |
 | Macro clock lead over read registers | 0.2 to 0.4 ns | 0.26 to 0.39 ns for every read register | own clock report (slow) |
-| Setup and hold, every mode and corner | no negative slack | +0.104 ns setup, +0.047 ns hold | signoff9 `slack` (as signoff8) |
+| Setup and hold, every mode and corner | no negative slack | +0.104 ns setup, +0.047 ns hold | signoff10 `slack` (as signoff8 and signoff9) |
 | Decision feedback subtract-and-slice | one cycle | one cycle in the RTL | equalizer chapter |
-| Cells | about 32,000 (ceiling 64,000) | 63,395 logic (sign-off's bar 96,000), 65,872 all at synthesis, order 8; 77,003 placed | signoff9 `size` |
-| Utilization at freeze | 52% | 51.96% at synthesis of the frozen design; 59.1% after layout with the equalizer change | [runs/freeze](runs/freeze.rst), signoff9 |
-| Die | fixed at freeze | 2,540 x 2,540 um, 6,451,600 um2 | signoff9 `goals` |
+| Cells | about 32,000 (ceiling 64,000) | 63,395 logic (sign-off's bar 96,000), 65,872 all at synthesis, order 8; 77,003 placed | signoff10 `size` |
+| Utilization at freeze | 52% | 51.96% at synthesis of the frozen design; 59.1% after layout with the equalizer change | [runs/freeze](runs/freeze.rst), signoff10 |
+| Die | fixed at freeze | 2,540 x 2,540 um, 6,451,600 um2 | signoff10 `goals` |
 | Placement density | channel 65%, bands 55% (60% and 50% before the equalizer change) | channel 63.1%, north 52.6%, south 12.0% | detailed placement of the final layout (`brx_placement.rpt`) |
-| Routing | Metal1 to Metal5 for signals | 0 router violations; no signal wire above Metal5 | signoff9 `routing`, own layer check |
-| Equivalence, final netlist | proved | equivalent to the RTL, proved with the scan enable low; equivalent to the synthesized netlist, proved | own equivalence job; signoff9 `equiv` |
-| Coverage, mutants | 90% lines and branches; the tool's bars | 98.8%, 97.1%; 86.7% of mutants (26 of 30, bar 85%), 90.0% in control logic | signoff9 |
-| LVS | clean | clean, 25 of 25 | signoff9 |
-| DRC | clean | clean, density rules on | signoff9 |
-| Antennas | none | none; none in the GDS with diodes counted strictly either | signoff9; own GDS antenna check |
-| Gate-level runs, BIST on the final netlist | pass | 24 of 24 | signoff9 `gatesim` |
+| Routing | Metal1 to Metal5 for signals | 0 router violations; no signal wire above Metal5 | signoff10 `routing`, own layer check |
+| Equivalence, final netlist | proved | equivalent to the RTL, proved with the scan enable low; equivalent to the synthesized netlist, proved | own equivalence job; signoff10 `equiv` |
+| Coverage, mutants | 90% lines and branches; the tool's bars | 98.8%, 97.1%; 86.7% of mutants (26 of 30, bar 85%), 90.0% in control logic | signoff10 |
+| LVS | clean | clean, 25 of 25 | signoff10 |
+| DRC | clean | clean, density rules on | signoff10 |
+| Antennas | none | none; none in the GDS with diodes counted strictly either | signoff10; own GDS antenna check |
+| Gate-level runs, BIST on the final netlist | pass | 24 of 24 | signoff10 `gatesim` |
 | Four-state run, scan shift | no unknown control output; every chain shifts | pass; 2 chains of 4,549 and 4,548 flops | own scripts |
 
 ## What is closed and what is open
@@ -88,7 +90,7 @@ Open, each listed in `signoff/pending` or in the run records:
 
 - Sign-off's top-layer check counts the 62 bond pads (the ports, on
   TopMetal2) as signal wiring above Metal5 (a `tool:` row, retried on
-  signoff 1.6d in signoff4 to signoff9 and twice in
+  signoff 1.6d in signoff4 to signoff10 and twice in
   [runs/routing1](runs/routing1.rst), and alone before and after
   signoff9); sign-off's own wire lengths on TopMetal1 and TopMetal2 are
   zero, and the project's layer check shows no signal wire above Metal5.
