@@ -296,8 +296,9 @@ writes. RW1C bits clear where a 1 is written.
      - ``SOLVE_CYCLES0``, ``SOLVE_CYCLES1``
      - RO
      - 0
-     - core cycles from the pop of the word that carried the channel's last
-       strobe to the end of the solve that it started, saturating at 0xFFFF
+     - core cycles from the cycle after the pop of the word that carried the
+       channel's last strobe to the end of the solve that it started,
+       saturating at 0xFFFF
    * - 0x09
      - ``BIST_STATUS``
      - RO

@@ -215,11 +215,13 @@ Figures
      - the larger of ``SOLVE_CYCLES0`` and ``SOLVE_CYCLES1`` plus 57
      - 2,457
 
-``SOLVE_CYCLES`` counts from the pop of the strobe's word. The 57 cycles
-bound the time from the pin to that pop: one sample period of capture (6),
-three core cycles for the write pointer's two synchronizer stages and edge
-alignment, and at most eight words ahead of it in the FIFO, one slot of six
-cycles each. A run that reads a counter of 0 or 0xFFFF, or a sample count
+``SOLVE_CYCLES`` counts from the cycle after the pop of the strobe's word.
+The 57 cycles bound the time from the pin to that pop: one sample period of
+capture (6), three core cycles for the write pointer's two synchronizer
+stages and edge alignment, and at most eight words ahead of it in the FIFO,
+one slot of six cycles each. The one cycle from the pop to the start of the
+count is not added, so the figure can read one cycle short of that bound,
+against limits that it meets by more than 500 cycles. A run that reads a counter of 0 or 0xFFFF, or a sample count
 that did not advance, fails instead of printing the figure.
 
 Decisions against the transmitted symbols

@@ -287,11 +287,12 @@ positive is abandoned at once: it writes no tap word, pulses
 Latency counters
 ----------------
 
-A pop with ``word_valid`` and ``word_strobe[c]`` restarts counter c. The
-counter stops at the first ``solve_done[c]`` or ``solve_abandon[c]`` of a
-solve of channel c that started after that strobe, and ``solve_cyclesc`` then
-takes the number of cycles from the strobe's pop to that pulse. The figure
-saturates at 0xFFFF, holds the last completed value, and is 0 after reset.
+A word presented with ``word_valid`` and ``word_strobe[c]``, in the cycle
+after its pop, restarts counter c. The counter stops at the first
+``solve_done[c]`` or ``solve_abandon[c]`` of a solve of channel c that started
+after that strobe, and ``solve_cyclesc`` then takes the number of cycles from
+that ``word_valid`` cycle to the cycle of the pulse. The figure saturates at
+0xFFFF, holds the last completed value, and is 0 after reset.
 
 Measured latency
 ----------------
