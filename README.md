@@ -41,7 +41,9 @@ layout script changed between `db18a95` and `4e38051`, and every file that
 sign-off reads is the same at `5288229` and `4e38051`.
 `.ci/run` passed 5 of 5 steps in a fresh clone of commit `db18a95` with an
 empty HOME, in 16 minutes beside a layout run, and the project's CI passed
-on commit `f9a4ae1` in 1,142 s and on commit `76d8187` in 940 s.
+on commit `f9a4ae1` in 1,142 s and on commit `76d8187` in 940 s. `.ci/run`
+passed 5 of 5 steps again in a fresh clone of commit `f63664c` with an empty
+HOME, in 1,096 s.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
