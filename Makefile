@@ -20,6 +20,7 @@ test:
 	$(MAKE) --no-print-directory ci-early
 	$(MAKE) --no-print-directory ci-equiv
 	$(MAKE) --no-print-directory ci-checks
+	$(MAKE) --no-print-directory unit
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff_ci_bench

@@ -150,8 +150,8 @@ Open, each listed in `signoff/pending` or in the run records:
 `make test` runs the landing checks: the bench, coverage and mutants under
 sign-off, synthesis and placement with the flow checks and the floorplan
 check, the early sign-off on the placed design, equivalence of the placed
-netlist, and the four-state and scan shift simulations. `.ci/run` calls it
-step by step. `make signoff` builds the design to GDS and runs the whole
+netlist, the four-state and scan shift simulations, and the unit benches.
+`.ci/run` calls it step by step. `make signoff` builds the design to GDS and runs the whole
 sign-off. `make unit` runs the unit benches against
 the unit models, and `make cases` regenerates the bench's cases from the
 model.
