@@ -43,7 +43,8 @@ sign-off reads is the same at `5288229` and `4e38051`.
 empty HOME, in 16 minutes beside a layout run, and the project's CI passed
 on commit `f9a4ae1` in 1,142 s and on commit `76d8187` in 940 s. `.ci/run`
 passed 5 of 5 steps again in a fresh clone of commit `f63664c` with an empty
-HOME, in 1,096 s.
+HOME, in 1,096 s, and 6 of 6 with the unit benches added in a fresh clone of
+commit `fad6993`, in 1,117 s.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
@@ -151,10 +152,9 @@ Open, each listed in `signoff/pending` or in the run records:
 sign-off, synthesis and placement with the flow checks and the floorplan
 check, the early sign-off on the placed design, equivalence of the placed
 netlist, the four-state and scan shift simulations, and the unit benches.
-`.ci/run` calls it step by step. `make signoff` builds the design to GDS and runs the whole
-sign-off. `make unit` runs the unit benches against
-the unit models, and `make cases` regenerates the bench's cases from the
-model.
+`.ci/run` calls it step by step. `make signoff` builds the design to GDS and
+runs the whole sign-off. `make unit` runs the unit benches against the unit
+models, and `make cases` regenerates the bench's cases from the model.
 
 The project needs the machine's `signoff` command, which is the sign-off of
 record: only its SIGNOFF PASS is signed off. The synthesis, place-and-route,
