@@ -66,4 +66,8 @@ reports (``ir report: pass``, ``em report: pass``), the hand-off check (14
 files with matching sums, the BIST run on the routed netlist with
 ``BIST_STATUS 0x0001``), the four-state runs on the RTL and the routed
 netlist with ``rst_n`` held 200 ns, and both scan chains (4,549 and 4,548
-flops). The top-layer item stays open as a tool row, as in signoff9.
+flops). The clock report, the signal layer check and the equivalence of
+the routed netlist with the RTL (``make -k signoff-clock signoff-layers
+signoff-equiv``) pass as well, as do the twelve runs of the bench in the
+project's simulator (``make bench-sim``) and the unit benches (``make
+unit``). The top-layer item stays open as a tool row, as in signoff9.
