@@ -5,8 +5,9 @@ The plan was reviewed before design work, from the requirements and the plan
 alone and apart from its writing. Each finding below was checked against the
 plan and the kit and fixed in the plan before the RTL was written. Findings
 S1 to S4 come from a second reading of the plan and were settled in the
-specification, and the fix of S1 later reopened the frozen RTL once. The
-last column names the test or run that must show the fix.
+specification, and the fix of S1 later reopened the frozen RTL. S5 comes
+from the decision probe after that change and reopened it a second time.
+The last column names the test or run that must show the fix.
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +196,18 @@ last column names the test or run that must show the fix.
        sample-side reset closes an open burst with an abort beat.
      - Testbench run ``resets``: core soft reset mid-burst, abort beat and
        framing checked.
+   * - S5
+     - The 64-QAM bursts of ``qam64`` follow a solve and do not clip, yet the
+       model, and so the chip, decides 20 to 58 of each 150 payload symbols
+       wrongly (133 of 600), where the floating-point preset leaves 14. At a
+       training step of s_ffe - 3 the feedforward taps leave their preset
+       little within the 24-symbol preamble, and the feedback taps follow
+       the early errors at the same step.
+     - serious
+     - The training step is doubled (s_ffe - 4), and the feedback taps keep
+       their preset until the first payload decision. ``qam64`` then has 22
+       of 600 wrong and all runs 694 of 4,840 (823 before). The carrier run
+       stays at 0 of 200. The RTL was reopened a second time, and the layout
+       was rebuilt at the fixed outline.
+     - Decision probe, column ``before`` against ``model``; testbench run
+       ``carrier``.

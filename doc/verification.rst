@@ -244,16 +244,16 @@ payload symbols wrongly:
      - Decided wrongly
    * - ``basic``
      - 720
-     - 72
+     - 61
    * - ``qam64``
      - 600
-     - 133
+     - 22
    * - ``carrier``
      - 300
      - 0
    * - ``workload``
      - 1,040
-     - 509
+     - 498
    * - ``throughput``
      - 280
      - 0
@@ -271,25 +271,25 @@ payload symbols wrongly:
      - 0
    * - ``long_gap``
      - 200
-     - 67
+     - 73
    * - ``protocol``
      - 540
-     - 42
+     - 40
    * - all runs
      - 4,840
-     - 823
+     - 694
 
 A symbol counts as wrong when its I or Q soft decision lies half the level
 spacing or more from the transmitted level (for QPSK, when it is not on the
 transmitted side of zero). Most of the errors left are in the two runs
 whose ingress drives burst samples to the limits of the 10-bit input:
-the 64-QAM bursts of ``workload`` have 96 to 198 of 260 wrong and the
-16-QAM burst of ``long_gap`` 65 of 100. The other errors are in the first
-burst of each channel of ``basic`` (24 and 48 of 60), which starts before
+the 64-QAM bursts of ``workload`` have 89 to 220 of 260 wrong and the
+16-QAM burst of ``long_gap`` 71 of 100. The other errors are in the first
+burst of each channel of ``basic`` (18 and 43 of 60), which starts before
 the channel's first solve has loaded and so runs with zero taps, in the
-burst of ``protocol`` that meets stale taps on purpose (42 of 60), in the
-64-QAM bursts of ``qam64`` (20 to 58 of 150), and in the weak QPSK burst of
-``long_gap`` (2 of 100).
+burst of ``protocol`` that meets stale taps on purpose (40 of 60), in two
+of the four 64-QAM bursts of ``qam64`` (7 and 15 of 150), and in the weak
+QPSK burst of ``long_gap`` (2 of 100).
 
 ``tests/decision_probe.py`` sets these figures against floating-point
 references. It takes each burst's canceled samples from the model and
@@ -330,19 +330,19 @@ or Q sits at the limit of the 10-bit input, on both channels
 
 .. code-block:: text
 
-    run           symbols   model      ls    nlms      np  preset   train  clipped input
-    basic             720      72      18     291      85      66      61  0 of 1824
-    qam64             600     133       1     530     540      14      22  0 of 1392
+    run           symbols   model      ls    nlms      np  preset  before  clipped input
+    basic             720      61      18     291      85      66      72  0 of 1824
+    qam64             600      22       1     530     540      14     133  0 of 1392
     carrier           300       0       6     180     214       0       0  0 of 680
-    workload         1040     509     615     967     959     513     498  136 of 2208
+    workload         1040     498     615     967     959     513     509  136 of 2208
     throughput        280       0       0     108      94       0       0  0 of 624
     solver            240       0       0       0       0       0       0  0 of 608
     order             400       0       0      98       1       0       0  0 of 1056
     bist              120       0       0       0       1       0       0  0 of 559
     resets            400       0       0       0       0       0       0  0 of 2026
-    long_gap          200      67      81     148     133     118      73  33 of 448
-    protocol          540      42       1      99      17      12      40  0 of 1337
-    all              4840     823     722    2421    2044     723     694
+    long_gap          200      73      81     148     133     118      67  33 of 448
+    protocol          540      40       1      99      17      12      42  0 of 1337
+    all              4840     694     722    2421    2044     723     823
 
 The columns show why the planned equalizer, an 8-tap feedforward filter
 and the 2-tap noise predictor trained by LMS from a centre tap, decided
@@ -358,24 +358,18 @@ runs' 3,600 symbols). The preset needs no solve and leaves 723 wrong, as
 least squares does. The equalizer in fixed point (``model``) follows the
 preset and keeps the noise predictor. It decides the ``carrier`` run and
 every run without clipping but ``basic``, ``qam64`` and ``protocol``
-without error, and leaves 100 more wrong than the floating-point preset,
-119 of them in ``qam64``. The specification sets no error rate, and no
-limit or goal but the ``carrier`` goal judges these figures.
+without error, and leaves fewer wrong than the floating-point preset (694
+against 723), though 8 more in ``qam64``. The specification sets no error
+rate, and no limit or goal but the ``carrier`` goal judges these figures.
 
-The loss in ``qam64`` comes mainly from the training step. The preamble of 24
-symbols trains the feedforward taps with a step eight times the payload's (a
-shift smaller by the gear of 3), and that step is set from the bit lengths of
-the sample power and of the preamble length, which can halve it. The taps then
-leave their preset little before the payload, and the wrong decisions come in
-runs. The feedback taps also adapt at the training step. The column ``train``
-is the model itself with a gear of 4, which doubles the training step, and the
-feedback taps held until the first payload decision (``equalize_burst`` with
-``training_gear`` and ``feedback_in_training``). It leaves 22 of the 600
-decisions of ``qam64`` wrong and keeps every other run at or below the model's
-count but ``long_gap``. In the RTL this is the gear constant of the step
-shifts in ``brx_equalizer`` and a training term in the feedback unit's tap
-update. The change would reopen the frozen RTL and need a new layout and
-sign-off, so it is not made.
+The column ``before`` is the equalizer's training before design review S5:
+a training step half as large (a gear of 3, where it is now 4) and the
+feedback taps adapting from the first preamble symbol (``equalize_burst``
+with ``training_gear`` and ``feedback_in_training``). With the smaller
+step the feedforward taps left their preset little before the payload, and
+the wrong decisions of ``qam64`` came in runs, 133 of 600. The present
+training leaves 22 of them wrong and every other run at or below the
+earlier count but ``long_gap``, whose clipped 16-QAM burst has 6 more.
 
 Model composition
 -----------------

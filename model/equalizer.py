@@ -13,7 +13,7 @@ FFE_STEP_BASE = -9
 FFE_STEP_MIN = 11
 FFE_STEP_MAX = 25
 NP_STEP_BASE = 6
-TRAINING_GEAR = 3
+TRAINING_GEAR = 4
 SHIFT_OFFSET = -5
 SHIFT_MIN = -8
 SHIFT_MAX = 7
@@ -189,7 +189,7 @@ def level_of(d):
 
 
 def equalize_burst(samples, preamble, cfg, canceller_taps, trace=None, training_gear=TRAINING_GEAR,
-                   feedback_in_training=True):
+                   feedback_in_training=False):
     """Soft decisions of one burst, one (I, Q) pair per payload symbol.
 
     canceller_taps are the canceller's taps a_1 up in Q4.11 as the burst

@@ -5,6 +5,7 @@ module brx_eq_fb (
   input  logic [4:0]         rel0,
   input  logic [4:0]         rel1,
   input  logic [1:0]         run,
+  input  logic [1:0]         hold,
   input  logic [1:0]         clear,
   input  logic [1:0]         insert,
   input  logic signed [8:0]  d_high_i,
@@ -63,7 +64,7 @@ module brx_eq_fb (
   for (genvar c = 0; c < 2; c++) begin : g_decode
     assign level_turn[c] = run[c] && rel[c] >= 5'd4 && rel[c] <= 5'd16;
     assign tap_turn[c] = (run[c] && rel[c] >= 5'd5 && rel[c] <= 5'd16) || preset_we[c];
-    assign tap_update[c] = run[c] && rel[c] >= 5'd5 && rel[c] <= 5'd10;
+    assign tap_update[c] = run[c] && !hold[c] && rel[c] >= 5'd5 && rel[c] <= 5'd10;
     assign take_newest[c] = run[c] && rel[c] == 5'd11;
     assign take_first[c] = run[c] && rel[c] == 5'd12;
     assign take_sum[c] = run[c] && rel[c] >= 5'd13 && rel[c] <= 5'd16;

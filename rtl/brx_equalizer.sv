@@ -472,16 +472,16 @@ module brx_equalizer #(
   end
 
   // lms step shifts: the feedforward step less the gear while training,
-  // and the feedback step 8 below it
+  // and the feedback step 8 below the payload step
   logic [4:0] ffe_shift [2];
   logic [4:0] fb_step [2];
 
   for (genvar c = 0; c < 2; c++) begin : g_step
     logic [4:0] step;
 
-    assign step = step_held[c] - (info_gear[c] ? 5'd3 : 5'd0);
+    assign step = step_held[c] - (info_gear[c] ? 5'd4 : 5'd0);
     assign ffe_shift[c] = step - 5'd1;
-    assign fb_step[c] = step - 5'd8;
+    assign fb_step[c] = step_held[c] - 5'd8;
   end
 
   // per-channel symbol history
@@ -1311,6 +1311,7 @@ module brx_equalizer #(
     .rel0      (rel[0]),
     .rel1      (rel[1]),
     .run       (info_run),
+    .hold      (info_gear),
     .clear     (level_fill),
     .insert    (update),
     .d_high_i  (d_i[15:7]),

@@ -137,11 +137,11 @@ def preset(samples, symbols, pre_len, modulation, canceller, step=0.5, payload_s
     return wrong
 
 
-# the model itself with a training step twice as large and the feedback taps
-# held until the first payload decision
-def stronger_training(burst, plan):
+# the model with the earlier training, half the training step and the
+# feedback taps adapting from the first preamble symbol
+def earlier_training(burst, plan):
     soft = eq.equalize_burst(burst.samples, burst.preamble, burst.cfg, burst.canceller_taps,
-                             training_gear=eq.TRAINING_GEAR + 1, feedback_in_training=False)
+                             training_gear=eq.TRAINING_GEAR - 1, feedback_in_training=True)
     return gen_cases.decision_errors(argparse.Namespace(symbols=soft), plan)
 
 
@@ -168,7 +168,7 @@ def main():
                        noise_predictive(samples, symbols, plan.pre_len, plan.modulation),
                        preset(samples, symbols, plan.pre_len, plan.modulation,
                               [complex(i, q) / TAP_UNIT for i, q in burst.canceller_taps]),
-                       stronger_training(burst, plan)]
+                       earlier_training(burst, plan)]
             row = by_run.setdefault(current[0], [0] * 7)
             for index, figure in enumerate(figures):
                 row[index] += figure
@@ -194,7 +194,7 @@ def main():
         gen_cases.generate(name, arguments.order, arguments.out)
 
     widths = (9, 8, 8, 8, 8, 8, 8)
-    print(f"{'run':<12}{'symbols':>9}{'model':>8}{'ls':>8}{'nlms':>8}{'np':>8}{'preset':>8}{'train':>8}"
+    print(f"{'run':<12}{'symbols':>9}{'model':>8}{'ls':>8}{'nlms':>8}{'np':>8}{'preset':>8}{'before':>8}"
           "  clipped input")
     for name, row in by_run.items():
         at_limit, burst_words = clipping[name]

@@ -386,10 +386,12 @@ The FFE step shift is::
    s_ffe = bitlength(P) - 2 n_s - bitlength(L) + MU_FFE - 9,  limited to 11..25
 
 The step follows the power of the samples between, so the loop gain does not
-depend on the canceller's response. While k <= L the FFE uses s_ffe - 3, and
+depend on the canceller's response. While k <= L the FFE uses s_ffe - 4, and
 s_ffe from the symbol after the first payload symbol on. The feedback taps
-use the FFE's shift of the same symbol less 8 (0 to 17), and the predictor
-MU_NP + 6.
+keep their preset while k <= L and then use s_ffe - 8 (3 to 17), and the
+predictor uses MU_NP + 6. The large training step lets the FFE leave its
+preset within the 24 preamble symbols, and holding the feedback taps keeps
+them from following the FFE's early errors.
 
 Symbol processing
 -----------------
@@ -405,7 +407,7 @@ LMS update (lane U for the FFE and the predictor, the feedback unit for the
 feedback taps), with P the complex product before rounding::
 
    w_j = sat16(w_j - rnd(u1 * conj(x_(j+2)), s))          j = 0..7
-   f_i = sat16(f_i - rnd(u1 * conj(l(k-1-i)), s - 8))     i = 1..6
+   f_i = sat16(f_i - rnd(u1 * conj(l(k-1-i)), s - 8))     i = 1..6, k > L
    c1  = sat16(c1 - rnd(e1 * conj(u2), s_np))
    c2  = sat16(c2 - rnd(e1 * conj(u3), s_np))
 
@@ -456,7 +458,8 @@ During a symbol the level ring turns 13 times (r = 4 to 16) and the tap ring
 12 times (r = 5 to 16). The multiplier always takes its level from position
 1 of the level ring. An update reads its tap at position 1 of the tap ring
 and writes the result to position 0 as the ring turns; a filter product
-reads its tap at position 2. After the 13 turns the level ring holds l(k-7)
+reads its tap at position 2. While k <= L the ring turns without updates,
+so the taps keep their preset. After the 13 turns the level ring holds l(k-7)
 at position 0, which the new level replaces at r = 24, and after 12 turns
 the tap ring is back in order. One multiplier of four 16 x 4 products, one
 shifter for the update's step and one adder for both the updates and the
