@@ -174,6 +174,14 @@ if { [dict size $touched] } {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_clock.rpt -verbose 1
 }
 
+# setup repair on the extracted routes, timed as in sign-off's functional mode, since the
+# flow's constraints leave the test pins free and so time scan and test paths that no mode has
+if { [info exists ::env(BRX_ROUTE_ECO)] } {
+  set crossing_bound [get_property [get_clocks clk_core] period]
+  source [file join [file dirname [info script]] .. constraints test_off.sdc]
+  source $::env(BRX_ROUTE_ECO)
+}
+
 # Antenna margin. Sign-off's antenna check adds an SRAM pin's own Metal2 area into the
 # cumulative ratio, which the router's check leaves out: one address net of a burst buffer
 # read 205 there against 181 here, one of a filter set 216 against 168. The largest such
