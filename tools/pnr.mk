@@ -15,6 +15,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(PNR_DIR) \
   BRX_NETLIST=$(abspath $(PNR_NETLIST)) BRX_SDC=$(abspath $(PNR_SDC)) \
   BRX_FLOORPLAN_DIR=$(PNR_DIR)/floorplan BRX_SDC_FILE=$(PNR_RESULTS)/1_2_yosys.sdc \
+  BRX_ROUTE_ECO=$(abspath tools/route_eco.tcl) \
   OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=8 \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
