@@ -104,7 +104,9 @@ proc lead_deviation { loads macro_pin } {
   }
   return $deviation
 }
-set lead_masters {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# buf_8 serves a group whose leaf comes late: one read group of u_fs0 port A still led by
+# 0.42 ns on a buf_4 after routing, and by 0.37 ns on a buf_8
+set lead_masters {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 foreach inst [$block getInsts] {
   if { ![regexp {^clk_lead_.*_([A-Z])_\d+$} [$inst getName] -> port] } {
     continue
