@@ -106,7 +106,9 @@ the lead by up to 0.2 ns and only the lead cells are chosen again later.
 The choice is made at the slow corner after the tree and made again on the
 extracted routes with the group's worst register aimed at 0.29 ns, because
 the metal fill added after routing delays the read registers' clocks by up
-to 10 ps. At the fast corner the same cells
+to 10 ps. On the routed design ``sg13g2_buf_8`` is among the choices too,
+for a group whose leaf comes late: after design review S5 one group of
+``u_fs0`` port A still led by 0.42 ns on ``sg13g2_buf_4``. At the fast corner the same cells
 give 0.07 to 0.19 ns, where the read path has ample slack.
 
 Timing repair
@@ -116,6 +118,13 @@ After the tree the constraints are read again with ``::clock_tree_built``
 set, the clocks are propagated and timing is repaired at both corners with a
 setup margin of 0.05 ns and a hold margin of 0.1 ns, which the SRAMs' hold
 needs. The trunk, tap, delay and lead cells are don't-touch.
+
+After routing and the clock cells' second choice, setup is repaired once
+more on the extracted routes, timed as in the functional mode, and the
+changed nets are routed again. The router's extraction reads less wire
+capacitance than sign-off's, so this repair aims at 0.5 ns, which left
++0.132 ns in sign-off's own timing after design review S5 (tools chapter,
+Routed setup repair). It does not change the clock tree.
 
 Report
 ------
