@@ -307,7 +307,7 @@ Sign-off status
 ---------------
 
 The design is not signed off. On the layout of these views the whole
-sign-off (run record signoff9) gives SIGNOFF OPEN: every check passes,
+sign-off (run record signoff11) gives SIGNOFF OPEN: every check passes,
 the goal on decisions under a strong carrier, timing in every mode and
 corner, DRC, LVS, antennas, static drop and gate-level simulation among
 them, except the item below, which stands with its figures in sign-off's
@@ -342,5 +342,5 @@ current report without its pass line, on a BIST log without ``DONE`` alone in
 differs. It was seen to fail on a SAIF cut short, with a wrong ``clk_core``
 count and with a foreign line, and on a drop report with a failure line, a
 BIST log without the bench's pass and a missing current report. On the views
-of the layout of signoff9 it passes. The reports need sign-off's ``ir`` folder
+of the layout of signoff11 it passes. The reports need sign-off's ``ir`` folder
 of the same layout, so ``make handoff`` runs after the sign-off.

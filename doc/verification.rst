@@ -618,6 +618,11 @@ on a broken copy of its input, to show that it fails.
      - the RTL, the synthesized netlist and the routed netlist of the
        layout rebuilt for signoff8
      - pass, every output known from the release on
+   * - Four-state, RTL and netlist; scan shift; equivalence
+     - the RTL after design review S5 and the routed netlist of signoff11
+     - pass; chain 0 has 4,549 flops and two lockup latches, chain 1 4,548
+       flops, and both return the pattern intact; every output known from
+       the release on; equivalent (exit 0) with ``scan_en`` held low
 
 Faults planted by sign-off
 --------------------------
@@ -631,7 +636,7 @@ results are those of the run faults1: sign-off's ``faults`` check alone
 (``--only faults``), on the layout rebuilt from commit db18a95 (see run
 record signoff8), which caught all three in 198 s. The whole sign-off
 signoff9 on the same layout caught all three again, in 105 s, with the same
-messages. The damaged files lie in the copy; the build's own clock report
+messages, and signoff11, on the layout after design review S5, caught all three again, in 37 s. The damaged files lie in the copy; the build's own clock report
 and DEF were unchanged after it.
 
 .. list-table::
@@ -672,9 +677,10 @@ pin and sees nothing inside the chip, so each survivor was either given a
 check at the pins or is listed with the reason why the pins cannot show it.
 The draw depends on the order, so a mutant that the current draw lacks was
 checked on a copy of the RTL with that change. The last run, at order 8 after
-the equalizer change (run record signoff9, with the same figures as signoff7
-and signoff8), caught 26 of 30 mutants over all modules (86.7%, two more
-proved equivalent by the mutation tool) and 18 of 20 in control logic (90.0%).
+the training change of design review S5 (run record signoff11, with the same
+figures and survivors as signoff7 to signoff10), caught 26 of 30 mutants over
+all modules (86.7%, two more proved equivalent by the mutation tool) and 18 of
+20 in control logic (90.0%).
 
 .. list-table::
    :header-rows: 1

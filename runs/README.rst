@@ -3,8 +3,9 @@ Runs
 
 The RTL is frozen, and with it the outline (die 2,540 um square,
 6,451,600 um2): see :doc:`freeze`. Every run from signoff3 to routing1 is of
-the RTL as first frozen, and every run from signoff7 on of the RTL frozen
-again after the equalizer change of design review S1.
+the RTL as first frozen, every run from signoff7 to signoff10 of the RTL
+frozen again after the equalizer change of design review S1, and signoff11
+of the RTL frozen after the training change of design review S5.
 
 Layout runs of ``brx_chip`` on the synthesized netlist. Setup slack is at
 the slow corner and hold at the fast corner, in the functional mode of
@@ -189,3 +190,12 @@ routing, and DRC the markers that detailed routing leaves.
      - as signoff8
      - 0 router markers; DRC clean
      - as signoff8
+   * - :doc:`signoff11`
+     - whole sign-off after the training change, on a layout rebuilt at the
+       fixed outline with the routed setup repair; 29 checks pass
+     - +0.132 ns (every mode and corner)
+     - 0
+     - +0.058 ns
+     - 764 edges, none short of tracks
+     - 0 router markers; DRC clean
+     - die 6.452 mm2, core 3.236 mm2, cells 1.243 mm2, utilization 59.1%

@@ -1,11 +1,13 @@
 RTL freeze
 ==========
 
-The RTL of ``brx_chip`` is frozen at the content of ``rtl/`` in commit
-60b35bf (predictor order 8), which no later commit changes. From the freeze
-on, a change of the RTL or of its tests comes as an ECO: a patch that make
-applies to a copy, a script on the routed database, and a sign-off
-configuration of its own with the same limits and a ``[frozen]`` table.
+The RTL of ``brx_chip`` was frozen at the content of ``rtl/`` in commit
+60b35bf (predictor order 8). It was reopened twice at the fixed outline,
+for design reviews S1 and S5 (below), and is now frozen at commit 511b3c3.
+From the freeze on, a change of the RTL or of its tests comes as an ECO: a
+patch that make applies to a copy, a script on the routed database, and a
+sign-off configuration of its own with the same limits and a ``[frozen]``
+table.
 
 Outline
 -------
@@ -96,3 +98,46 @@ frozen design, and the whole sign-off was run on it (:doc:`signoff7`).
    * - Decisions wrong, all runs
      - 2,515 of 4,840
      - 823 of 4,840
+
+Reopened for the training step
+-------------------------------
+
+The RTL was reopened a second time for design review S5. With the filters
+preset, the 64-QAM bursts of ``qam64`` still had 133 of 600 payload
+decisions wrong, because the feedforward taps left their preset little
+within the preamble and the feedback taps followed the early errors. The
+change doubles the feedforward step while the preamble trains and holds the
+feedback taps at their preset until the first payload decision. It touches
+``brx_equalizer`` (the gear of the step shift, 4 in place of 3, and the
+feedback step taken from the payload step) and ``brx_eq_fb`` (no update
+while the channel trains). The RTL is frozen again at commit 511b3c3.
+
+A gate-level patch would have to replace the synthesized step subtractors
+of both channels, so the layout was rebuilt from synthesis at the fixed
+outline with the same flow, as for S1, and the whole sign-off was run on it
+(:doc:`signoff11`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After the change
+   * - Logic cells at synthesis
+     - 63,395
+     - 63,313
+   * - All cells at synthesis
+     - 65,895
+     - 65,800
+   * - Registers
+     - 9,097
+     - 9,097
+   * - Decisions wrong, ``carrier`` (checked by the bench)
+     - 0 of 200
+     - 0 of 200
+   * - Decisions wrong, ``qam64``
+     - 133 of 600
+     - 22 of 600
+   * - Decisions wrong, all runs
+     - 823 of 4,840
+     - 694 of 4,840

@@ -4,17 +4,17 @@ brx_chip,bench_solver_cycles,470
 brx_chip,bench_solver_pair_cycles,865
 brx_chip,bench_transmitted_symbol_errors,0
 brx_chip,bench_transmitted_symbols,200
-brx_chip,cell_area_um2,1.24349e+06
+brx_chip,cell_area_um2,1.24296e+06
 brx_chip,core_area_um2,3.23611e+06
 brx_chip,die_area_um2,6.4516e+06
-brx_chip,excepted_endpoints,8138
+brx_chip,excepted_endpoints,8136
 brx_chip,exceptions,31
-brx_chip,hold_slack_ns,0.04686
+brx_chip,hold_slack_ns,0.057728
 brx_chip,max_delays_ns,58.138
 brx_chip,multicycles,9
 brx_chip,period_ns,8.138
-brx_chip,power_mw,46.3973
-brx_chip,setup_slack_ns,0.103537
-brx_chip,synth_cells,65872
-brx_chip,timed_endpoints,66687
-brx_chip,wire_length_um,4.5149e+06
+brx_chip,power_mw,46.3384
+brx_chip,setup_slack_ns,0.132253
+brx_chip,synth_cells,65777
+brx_chip,timed_endpoints,66685
+brx_chip,wire_length_um,4.62915e+06

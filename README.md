@@ -7,76 +7,73 @@ ingress in the gaps between bursts, solves a complex prediction-error filter
 with the Levinson recursion at each gap-end strobe, cancels the ingress from
 the next burst, equalizes the burst on its preamble and sends 8-bit soft
 decisions to the MAC on a bus-invert coded bus. It is one flat level,
-`brx_chip`, with 78 pads, seven SRAM macros and about 63,400 logic cells at
+`brx_chip`, with 78 pads, seven SRAM macros and about 63,300 logic cells at
 predictor order 8.
 
 ![routed layout](doc/layout.png)
 
 The design is **not signed off**. The RTL is frozen ([runs/freeze](runs/freeze.rst)),
-with the die fixed at 2,540 um square (6,451,600 um2). It was reopened once
-for the equalizer, whose filters are now preset from the canceller's taps
-(design review S1), and the layout was rebuilt at the fixed outline, last
-with balanced trees for the sample and ring clocks. It is routed to a filled
-GDS with its seal ring, and the whole sign-off gives SIGNOFF OPEN with 30
-checks passed ([runs/signoff10](runs/signoff10.rst)). Every applicable check
-passes (function and the goal on decisions under a strong carrier, timing
-in every mode and corner, static drop, DRC with density rules, LVS, antennas,
+with the die fixed at 2,540 um square (6,451,600 um2). It was reopened twice
+for the equalizer: its filters are preset from the canceller's taps (design
+review S1), and it trains with a larger step and holds its feedback taps
+until the payload (design review S5). The layout was rebuilt at the fixed
+outline after each change. It is routed to a filled GDS with its seal ring,
+and the whole sign-off gives SIGNOFF OPEN with 29 checks passed
+([runs/signoff11](runs/signoff11.rst)). Every applicable check passes
+(function and the goal on decisions under a strong carrier, timing in every
+mode and corner, static drop, DRC with density rules, LVS, antennas,
 equivalence, gate-level simulation with BIST on the final netlist, coverage,
-mutants, the three planted faults and the comparison with the run record)
-except one item listed in `signoff/pending`: sign-off counts the bond pads
-as signal wiring above Metal5. Three checks do not apply: frozen and
-rebuilt, which judge an ECO, and levels, which judges a hierarchy.
+mutants and the three planted faults) except one item listed in
+`signoff/pending`: sign-off counts the bond pads as signal wiring above
+Metal5. Four checks do not apply: frozen and rebuilt, which judge an ECO,
+levels, which judges a hierarchy, and record, since this run wrote the run
+record's figures with `--record` instead of comparing them.
 
 ## Targets and results
 
 Figures are from the run named in each row: `bench` is the bench under
-sign-off, `signoff8` the whole sign-off with `--record` on the layout that
-`make synth` and `make pnr-final PNR_RUN=final` built from an empty folder
-in a fresh clone of commit `db18a95`, `signoff9` and `signoff10` the whole
-sign-off with the configurations of commits `f9a4ae1` (the planted faults
-added) and `5288229` (the order run's read-back check) on that same layout,
-each of which gave every figure of signoff8 again, and `own` the project's
-scripts on that layout (`make -k signoff-scripts`). No RTL, constraint or
-layout script changed between `db18a95` and `4e38051`, and every file that
-sign-off reads is the same at `5288229` and `4e38051`.
-`.ci/run` passed 5 of 5 steps in a fresh clone of commit `db18a95` with an
-empty HOME, in 16 minutes beside a layout run, and the project's CI passed
-on commit `f9a4ae1` in 1,142 s and on commit `76d8187` in 940 s. `.ci/run`
-passed 5 of 5 steps again in a fresh clone of commit `f63664c` with an empty
-HOME, in 1,096 s, and 6 of 6 with the unit benches added in a fresh clone of
-commit `fad6993`, in 1,117 s.
+sign-off, `signoff11` the whole sign-off with `--record` on the layout built
+from the RTL of commit `511b3c3` with the flow of commit `6cf87f7`, and `own`
+the project's scripts on that layout (`make -k signoff-scripts`). That
+layout's route stage was run again from its saved global route as the flow
+changed, and a fresh clone of `6cf87f7`, built from an empty folder with
+`make synth` and `make pnr-route PNR_RUN=final`, gave the same routed DEF
+byte for byte. `.ci/run` passed 6 of 6 steps in a fresh clone of commit
+`19a66a9`, the last to change a script, with an empty HOME, in 1,100 s.
+Earlier figures, of the layout before design review S5, are in
+[runs/signoff10](runs/signoff10.rst).
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
 | Sustained input rate | 6.0 core cycles a sample or less | 6.0 | bench `throughput` |
 | Solver, idle | 1,000 cycles or less from the strobe | 470 | bench `solver` |
 | Solver, two strobes together | 2,457 cycles (20 us) or less | 865 | bench `solver` |
-| Decisions under a strong carrier | all correct | 0 of 200 wrong (175 before the equalizer change) | bench `carrier` |
-| Static drop, worst rail, 1.25 times the virus power | 2% (1.6% at 1x) | 0.14% (1.32 mV, 0.11% at 1x, VSS); VDD 0.10% | signoff10 `ir` (46.4 mW workload), own drop report on signoff10 |
-| Clock buffers and gates, 1.25 times | 1.5% | 0.14%, worst of 1,995 clock cells | own drop report |
-| Grid current density, 1.25 times the virus current | none stated; held to the technology LEF's DC limits | 25.8% of the limit at worst (a cell's Metal1 pin); grid wires at 25.0% or under, vias at 16.1% or under | own current-density report on signoff10 (and on the rebuild of signoff8) |
-| Insertion delay from the pad | 3.5 ns | 2.30 ns (clk_core); clk_smp 1.26 ns, clk_cfg 0.85 ns | own clock report (slow) |
-| Skew, macro clock pins included | 0.6 ns | clk_core 0.42 ns, clk_smp 0.12 ns, clk_cfg 0.08 ns (sign-off's own figure reads 0.64 ns, see below) | own clock report (slow) |
-| Macro clock lead over read registers | 0.2 to 0.4 ns | 0.26 to 0.39 ns for every read register | own clock report (slow) |
-| Setup and hold, every mode and corner | no negative slack | +0.104 ns setup, +0.047 ns hold | signoff10 `slack` (as signoff8 and signoff9) |
+| Decisions under a strong carrier | all correct | 0 of 200 wrong (175 before design review S1) | bench `carrier` |
+| Static drop, worst rail, 1.25 times the virus power | 2% (1.6% at 1x) | 0.12% (1.17 mV, 0.10% at 1x, VSS); VDD 0.11% | signoff11 `ir` (46.3 mW workload), own drop report on signoff11 |
+| Clock buffers and gates, 1.25 times | 1.5% | 0.12%, worst of 1,930 clock cells | own drop report |
+| Grid current density, 1.25 times the virus current | none stated; held to the technology LEF's DC limits | 25.0% of the limit at worst (Metal3 and Metal5 of VSS); vias at 15.7% or under | own current-density report on signoff11 |
+| Insertion delay from the pad | 3.5 ns | 2.39 ns (clk_core); clk_smp 1.28 ns, clk_cfg 0.91 ns | own clock report (slow) |
+| Skew, macro clock pins included | 0.6 ns | clk_core 0.43 ns, clk_smp 0.13 ns, clk_cfg 0.06 ns (sign-off's own figure reads 0.59 ns, see below) | own clock report (slow) |
+| Macro clock lead over read registers | 0.2 to 0.4 ns | 0.28 to 0.37 ns for every read register | own clock report (slow) |
+| Setup and hold, every mode and corner | no negative slack | +0.132 ns setup, +0.058 ns hold | signoff11 `slack` |
 | Decision feedback subtract-and-slice | one cycle | one cycle in the RTL | equalizer chapter |
-| Cells | about 32,000 (ceiling 64,000) | 63,395 logic (sign-off's bar 96,000), 65,872 all at synthesis, order 8; 77,003 placed | signoff10 `size` |
-| Utilization at freeze | 52% | 51.96% at synthesis of the frozen design; 59.1% after layout with the equalizer change | [runs/freeze](runs/freeze.rst), signoff10 |
-| Die | fixed at freeze | 2,540 x 2,540 um, 6,451,600 um2 | signoff10 `goals` |
-| Placement density | channel 65%, bands 55% (60% and 50% before the equalizer change) | channel 63.1%, north 52.6%, south 12.0% | detailed placement of the final layout (`brx_placement.rpt`) |
-| Routing | Metal1 to Metal5 for signals | 0 router violations; no signal wire above Metal5 | signoff10 `routing`, own layer check |
-| Equivalence, final netlist | proved | equivalent to the RTL, proved with the scan enable low; equivalent to the synthesized netlist, proved | own equivalence job; signoff10 `equiv` |
-| Coverage, mutants | 90% lines and branches; the tool's bars | 98.8%, 97.1%; 86.7% of mutants (26 of 30, bar 85%), 90.0% in control logic | signoff10 |
-| LVS | clean | clean, 25 of 25 | signoff10 |
-| DRC | clean | clean, density rules on | signoff10 |
-| Antennas | none | none; none in the GDS with diodes counted strictly either | signoff10; own GDS antenna check |
-| Gate-level runs, BIST on the final netlist | pass | 24 of 24 | signoff10 `gatesim` |
+| Cells | about 32,000 (ceiling 64,000) | 63,313 logic (sign-off's bar 96,000), 65,777 all at synthesis, order 8; 76,992 placed | signoff11 `size` |
+| Utilization at freeze | 52% | 51.96% at synthesis of the frozen design; 59.1% after layout with the equalizer changes | [runs/freeze](runs/freeze.rst), signoff11 |
+| Die | fixed at freeze | 2,540 x 2,540 um, 6,451,600 um2 | signoff11 `goals` |
+| Placement density | channel 65%, bands 55% (60% and 50% before the equalizer change) | channel 62.9%, north 52.6%, south 11.8% | detailed placement of the final layout (`brx_placement.rpt`) |
+| Routing | Metal1 to Metal5 for signals | 0 router violations; no signal wire above Metal5 | signoff11 `routing`, own layer check |
+| Equivalence, final netlist | proved | equivalent to the RTL, proved with the scan enable low; equivalent to the synthesized netlist, proved | own equivalence job; signoff11 `equiv` |
+| Coverage, mutants | 90% lines and branches; the tool's bars | 98.8%, 97.1%; 86.7% of mutants (26 of 30, bar 85%), 90.0% in control logic | signoff11 |
+| LVS | clean | clean, 25 of 25 | signoff11 |
+| DRC | clean | clean, density rules on | signoff11 |
+| Antennas | none | none; none in the GDS with diodes counted strictly either | signoff11; own GDS antenna check |
+| Gate-level runs, BIST on the final netlist | pass | 24 of 24 | signoff11 `gatesim` |
 | Four-state run, scan shift | no unknown control output; every chain shifts | pass; 2 chains of 4,549 and 4,548 flops | own scripts |
 
 ## What is closed and what is open
 
 Closed: the specification and interface description, the bit-exact model,
-the RTL of every unit at full size, frozen again after the equalizer change,
+the RTL of every unit at full size, frozen again after the equalizer changes,
 the self-checking testbench (twelve runs, all bit-exact with the model), the
 goal on decisions under a strong carrier, coverage and mutants, constraints
 for the three modes, synthesis, the floorplan with its frozen outline, pad
@@ -93,33 +90,30 @@ Open, each listed in `signoff/pending` or in the run records:
 
 - Sign-off's top-layer check counts the 62 bond pads (the ports, on
   TopMetal2) as signal wiring above Metal5 (a `tool:` row, retried on
-  signoff 1.6d in signoff4 to signoff10 and twice in
+  signoff 1.6d in signoff4 to signoff11 and twice in
   [runs/routing1](runs/routing1.rst), and alone before and after
-  signoff9); sign-off's own wire lengths on TopMetal1 and TopMetal2 are
+  signoff9 and before signoff11); sign-off's own wire lengths on TopMetal1 and TopMetal2 are
   zero, and the project's layer check shows no signal wire above Metal5.
   The limit's source, the specification's rule that signals route on
   Metal1 to Metal5, concerns wiring, while the check also counts every
   port, and a die's ports are its bond pads.
 - The receiver still decides some symbols wrongly where no goal judges it.
   Over all the bench's runs the model, which the chip matches bit for bit,
-  decides 823 of 4,840 payload symbols wrongly (2,515 before the equalizer
-  change), most of them in the two runs whose input clips; the 64-QAM
-  bursts of `qam64` have 20 to 58 of 150 wrong, where the floating-point
-  form of the same preset leaves 14 of 600 (verification plan, Decisions
-  against the transmitted symbols). The cause is mainly the equalizer's
-  training step: in the model, a training step twice as large with the
-  feedback taps held until the payload leaves 22 of the 600 wrong. That
-  change is small in the RTL but would reopen the frozen RTL and need a new
-  layout and sign-off, and it is not made. The specification sets no error
-  rate.
-- The equalizer change takes the channel's placement density to 63.1%, with
+  decides 694 of 4,840 payload symbols wrongly (823 before the training
+  change of design review S5, and 2,515 before the preset of S1), most of
+  them in the two runs whose input clips. The 64-QAM bursts of `qam64` have
+  22 of 600 wrong (133 before S5), where the floating-point form of the same
+  preset leaves 14; the clipped 16-QAM burst of `long_gap` has 71 of 100, 6
+  more than before S5 (verification plan, Decisions against the transmitted
+  symbols). The specification sets no error rate.
+- The equalizer's preset takes the channel's placement density to 62.9%, with
   the region limits raised to 65% and 55% to hold it at the frozen outline
   (floorplan, Bands, strips and channel). Its worst lag, with both channels
   opening 128-symbol preambles together, is 427 samples against the 496
   that the buffer allows (equalizer chapter, Burst queue).
 - No order in the accepted range reaches the planned 32,000 cells. The order
-  is 8, the nearest, and the planned size is corrected to about 63,400 logic
-  cells, 605 below the 64,000-cell ceiling.
+  is 8, the nearest, and the planned size is corrected to about 63,300 logic
+  cells, 687 below the 64,000-cell ceiling.
 - Sign-off's own comparison of the netlist with the RTL rests 881 of its
   29,180 compare points (the canceller's lane products among them) on
   20,000 random cycles. The project's equivalence job proves the routed
@@ -130,21 +124,21 @@ Open, each listed in `signoff/pending` or in the run records:
 - Six mutants survive, with reasons in the verification plan; the one in
   the equalizer is equivalent.
 - The skew target, over all `clk_core` sinks (clock tree chapter), is met
-  by the project's clock report at 0.42 ns, and the report holds `clk_smp`
+  by the project's clock report at 0.43 ns, and the report holds `clk_smp`
   and `clk_cfg` to the same 0.6 ns; it compares the rising edge at every
   sink. Sign-off's `clock_skew_ns` figure, which it does not judge, reads
-  0.64 ns. It is the largest spread in any clock with each sink at its
-  active edge, and the two scan lockup latches, one each in `clk_smp` and
-  `clk_cfg`, open on the falling edge: its timing log puts them 0.64 ns and
-  0.57 ns after the flops of their clocks, whose own spreads are 0.11 and
-  0.005 ns there, and spreads the `clk_core` sinks over 0.26 ns
-  ([runs/signoff8](runs/signoff8.rst)). Should the target be meant for
-  every clock at each sink's active edge, the lockup latches miss it.
-- Setup holds at +0.104 ns at the slow corner, against +0.479 ns on the
-  layout before the trees of the sample and ring clocks were rebuilt. The
-  worst path now runs from a filter-set read register to an operand
-  register of the equalizer's lane U, whose routed wires changed with the
-  new clock buffers.
+  0.59 ns on this layout (0.64 ns before design review S5). It is the
+  largest spread in any clock with each sink at its active edge, and it is
+  set by the two scan lockup latches, one each in `clk_smp` and `clk_cfg`,
+  which open on the falling edge ([runs/signoff8](runs/signoff8.rst)). It
+  meets 0.6 ns by only 12 ps.
+- Setup holds at +0.132 ns at the slow corner after a setup repair on the
+  routed design, which aims at 0.5 ns because the router's extraction reads
+  less wire capacitance than sign-off's: before it, the router put the worst
+  path at +0.248 ns where sign-off read -0.123 ns
+  ([runs/signoff11](runs/signoff11.rst)). The margin that the router needs
+  is a measured offset, not a model of sign-off's extraction, and the
+  project checks the result only with sign-off's slack.
 
 ## Using the repository
 
