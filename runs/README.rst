@@ -5,7 +5,8 @@ The RTL is frozen, and with it the outline (die 2,540 um square,
 6,451,600 um2): see :doc:`freeze`. Every run from signoff3 to routing1 is of
 the RTL as first frozen, every run from signoff7 to signoff10 of the RTL
 frozen again after the equalizer change of design review S1, and signoff11
-of the RTL frozen after the training change of design review S5.
+and signoff12 of the RTL frozen after the training change of design review
+S5.
 
 Layout runs of ``brx_chip`` on the synthesized netlist. Setup slack is at
 the slow corner and hold at the fast corner, in the functional mode of
@@ -199,3 +200,12 @@ routing, and DRC the markers that detailed routing leaves.
      - 764 edges, none short of tracks
      - 0 router markers; DRC clean
      - die 6.452 mm2, core 3.236 mm2, cells 1.243 mm2, utilization 59.1%
+   * - :doc:`signoff12`
+     - ``make signoff`` from a clean checkout; the same layout as signoff11,
+       rebuilt exactly, every recorded figure unchanged; 30 checks pass
+     - +0.132 ns (every mode and corner)
+     - 0
+     - +0.058 ns
+     - as signoff11
+     - 0 router markers; DRC clean
+     - as signoff11

@@ -18,16 +18,18 @@ for the equalizer: its filters are preset from the canceller's taps (design
 review S1), and it trains with a larger step and holds its feedback taps
 until the payload (design review S5). The layout was rebuilt at the fixed
 outline after each change. It is routed to a filled GDS with its seal ring,
-and the whole sign-off gives SIGNOFF OPEN with 29 checks passed
-([runs/signoff11](runs/signoff11.rst)). Every applicable check passes
+and the whole sign-off gives SIGNOFF OPEN with 30 checks passed. That
+verdict comes from `make signoff` run in a fresh clone of commit `5dfa4d0`
+([runs/signoff12](runs/signoff12.rst)), which rebuilt the layout of
+[runs/signoff11](runs/signoff11.rst) exactly and matched every recorded
+figure. Every applicable check passes
 (function and the goal on decisions under a strong carrier, timing in every
 mode and corner, static drop, DRC with density rules, LVS, antennas,
 equivalence, gate-level simulation with BIST on the final netlist, coverage,
 mutants and the three planted faults) except one item listed in
 `signoff/pending`: sign-off counts the bond pads as signal wiring above
-Metal5. Four checks do not apply: frozen and rebuilt, which judge an ECO,
-levels, which judges a hierarchy, and record, since this run wrote the run
-record's figures with `--record` instead of comparing them.
+Metal5. Three checks do not apply: frozen and rebuilt, which judge an ECO,
+and levels, which judges a hierarchy.
 
 ## Targets and results
 
@@ -40,7 +42,11 @@ changed, and a fresh clone of `6cf87f7`, built from an empty folder with
 `make synth` and `make pnr-route PNR_RUN=final`, gave the same routed DEF
 byte for byte. `.ci/run` passed 6 of 6 steps in a fresh clone of commit
 `19a66a9`, the last to change a script, with an empty HOME, in 1,100 s.
-Earlier figures, of the layout before design review S5, are in
+`make signoff` in a fresh clone of commit `5dfa4d0` (signoff12) then
+rebuilt that layout from an empty folder. Its routed DEF, netlist and SPEF
+equal those of signoff11 byte for byte, its filled GDS compares equal, and
+sign-off's record check found all 19 recorded figures unchanged. Earlier
+figures, of the layout before design review S5, are in
 [runs/signoff10](runs/signoff10.rst).
 
 | Target | Specification | Result | Run |
@@ -90,10 +96,10 @@ Open, each listed in `signoff/pending` or in the run records:
 
 - Sign-off's top-layer check counts the 62 bond pads (the ports, on
   TopMetal2) as signal wiring above Metal5 (a `tool:` row, retried on
-  signoff 1.6d in signoff4 to signoff11 and twice in
+  signoff 1.6d in signoff4 to signoff12 and twice in
   [runs/routing1](runs/routing1.rst), and alone before and after
-  signoff9 and before signoff11); sign-off's own wire lengths on TopMetal1 and TopMetal2 are
-  zero, and the project's layer check shows no signal wire above Metal5.
+  signoff9 and before signoff11 and signoff12); sign-off's own wire
+  lengths on TopMetal1 and TopMetal2 are zero, and the project's layer check shows no signal wire above Metal5.
   The limit's source, the specification's rule that signals route on
   Metal1 to Metal5, concerns wiring, while the check also counts every
   port, and a die's ports are its bond pads.
