@@ -43,10 +43,10 @@ module brx_eq_burst #(
   output logic        info_odd,
   output logic        info_preset,
   output logic [3:0]  info_pass,
-  output logic        info_slot,
+  output logic [1:0]  info_slot,
 
   output logic        start_taken,
-  output logic        start_slot,
+  output logic [1:0]  start_slot,
 
   output logic        buffer_overrun
 );
@@ -57,19 +57,35 @@ module brx_eq_burst #(
   localparam logic [1:0] RUN   = 2'd3;
 
   // burst queue, entry 0 is the burst being equalized
+  function automatic logic [1:0] free_slot(input logic [1:0] held_a, input logic [1:0] held_b);
+    if (held_a != 2'd0 && held_b != 2'd0) begin
+      return 2'd0;
+    end
+    if (held_a != 2'd1 && held_b != 2'd1) begin
+      return 2'd1;
+    end
+    return 2'd2;
+  endfunction
+
   logic        valid0;
   logic        valid1;
+  logic        valid2;
   logic        ended0;
   logic        ended1;
+  logic        ended2;
   logic        dead0;
   logic [8:0]  start0;
   logic [8:0]  start1;
+  logic [8:0]  start2;
   logic [8:0]  end0;
   logic [8:0]  end1;
+  logic [8:0]  end2;
   logic [15:0] cfg0;
   logic [15:0] cfg1;
-  logic        slot0;
-  logic        slot1;
+  logic [15:0] cfg2;
+  logic [1:0]  slot0;
+  logic [1:0]  slot1;
+  logic [1:0]  slot2;
 
   logic [1:0]  state;
   logic        odd;
@@ -177,17 +193,23 @@ module brx_eq_burst #(
   // queue and state updates
   logic        n_valid0;
   logic        n_valid1;
+  logic        n_valid2;
   logic        n_ended0;
   logic        n_ended1;
+  logic        n_ended2;
   logic        n_dead0;
   logic [8:0]  n_start0;
   logic [8:0]  n_start1;
+  logic [8:0]  n_start2;
   logic [8:0]  n_end0;
   logic [8:0]  n_end1;
+  logic [8:0]  n_end2;
   logic [15:0] n_cfg0;
   logic [15:0] n_cfg1;
-  logic        n_slot0;
-  logic        n_slot1;
+  logic [15:0] n_cfg2;
+  logic [1:0]  n_slot0;
+  logic [1:0]  n_slot1;
+  logic [1:0]  n_slot2;
   logic        abort_current;
   logic        overflow;
   logic [8:0]  end_even;
@@ -195,22 +217,28 @@ module brx_eq_burst #(
   always_comb begin
     n_valid0 = valid0;
     n_valid1 = valid1;
+    n_valid2 = valid2;
     n_ended0 = ended0;
     n_ended1 = ended1;
+    n_ended2 = ended2;
     n_dead0 = dead0;
     n_start0 = start0;
     n_start1 = start1;
+    n_start2 = start2;
     n_end0 = end0;
     n_end1 = end1;
+    n_end2 = end2;
     n_cfg0 = cfg0;
     n_cfg1 = cfg1;
+    n_cfg2 = cfg2;
     n_slot0 = slot0;
     n_slot1 = slot1;
+    n_slot2 = slot2;
     abort_current = 1'b0;
     overflow = 1'b0;
     end_even = 9'd0;
     start_taken = 1'b0;
-    start_slot = 1'b0;
+    start_slot = 2'd0;
 
     if (pop) begin
       n_valid0 = valid1;
@@ -220,12 +248,25 @@ module brx_eq_burst #(
       n_end0 = end1;
       n_cfg0 = cfg1;
       n_slot0 = slot1;
-      n_valid1 = 1'b0;
+      n_valid1 = valid2;
+      n_ended1 = ended2;
+      n_start1 = start2;
+      n_end1 = end2;
+      n_cfg1 = cfg2;
+      n_slot1 = slot2;
+      n_valid2 = 1'b0;
     end
 
     // close the newest open burst
     if (burst_end) begin
-      if (n_valid1 && !n_ended1) begin
+      if (n_valid2 && !n_ended2) begin
+        end_even = wr_ptr - {8'd0, wr_ptr[0] ^ n_start2[0]};
+        n_ended2 = 1'b1;
+        n_end2 = end_even;
+        if (burst_abort) begin
+          n_valid2 = 1'b0;
+        end
+      end else if (n_valid1 && !n_ended1) begin
         end_even = wr_ptr - {8'd0, wr_ptr[0] ^ n_start1[0]};
         n_ended1 = 1'b1;
         n_end1 = end_even;
@@ -243,6 +284,7 @@ module brx_eq_burst #(
       end
     end
 
+    // a new entry takes a slot that neither the entries ahead of it nor the burst just left holds
     if (burst_start) begin
       if (!n_valid0) begin
         n_valid0 = 1'b1;
@@ -250,17 +292,25 @@ module brx_eq_burst #(
         n_dead0 = 1'b0;
         n_start0 = wr_ptr;
         n_cfg0 = cfg;
-        n_slot0 = !slot0;
+        n_slot0 = free_slot(slot0, slot0);
         start_taken = 1'b1;
-        start_slot = !slot0;
+        start_slot = n_slot0;
       end else if (!n_valid1) begin
         n_valid1 = 1'b1;
         n_ended1 = 1'b0;
         n_start1 = wr_ptr;
         n_cfg1 = cfg;
-        n_slot1 = !n_slot0;
+        n_slot1 = free_slot(n_slot0, slot0);
         start_taken = 1'b1;
-        start_slot = !n_slot0;
+        start_slot = n_slot1;
+      end else if (!n_valid2) begin
+        n_valid2 = 1'b1;
+        n_ended2 = 1'b0;
+        n_start2 = wr_ptr;
+        n_cfg2 = cfg;
+        n_slot2 = free_slot(n_slot0, n_slot1);
+        start_taken = 1'b1;
+        start_slot = n_slot2;
       end else begin
         overflow = 1'b1;
       end
@@ -271,31 +321,43 @@ module brx_eq_burst #(
     if (!rst_n) begin
       valid0 <= 1'b0;
       valid1 <= 1'b0;
+      valid2 <= 1'b0;
       ended0 <= 1'b0;
       ended1 <= 1'b0;
+      ended2 <= 1'b0;
       dead0 <= 1'b0;
       start0 <= 9'd0;
       start1 <= 9'd0;
+      start2 <= 9'd0;
       end0 <= 9'd0;
       end1 <= 9'd0;
+      end2 <= 9'd0;
       cfg0 <= 16'd0;
       cfg1 <= 16'd0;
-      slot0 <= 1'b0;
-      slot1 <= 1'b0;
+      cfg2 <= 16'd0;
+      slot0 <= 2'd0;
+      slot1 <= 2'd0;
+      slot2 <= 2'd0;
     end else begin
       valid0 <= n_valid0;
       valid1 <= n_valid1;
+      valid2 <= n_valid2;
       ended0 <= n_ended0;
       ended1 <= n_ended1;
+      ended2 <= n_ended2;
       dead0 <= n_dead0;
       start0 <= n_start0;
       start1 <= n_start1;
+      start2 <= n_start2;
       end0 <= n_end0;
       end1 <= n_end1;
+      end2 <= n_end2;
       cfg0 <= n_cfg0;
       cfg1 <= n_cfg1;
+      cfg2 <= n_cfg2;
       slot0 <= n_slot0;
       slot1 <= n_slot1;
+      slot2 <= n_slot2;
     end
   end
 
@@ -375,7 +437,7 @@ module brx_eq_burst #(
       info_odd <= 1'b0;
       info_preset <= 1'b0;
       info_pass <= 4'd0;
-      info_slot <= 1'b0;
+      info_slot <= 2'd0;
     end else begin
       info_run <= go_run;
       info_est <= go_est;

@@ -198,9 +198,9 @@ module brx_equalizer #(
   logic [1:0]  info_odd;
   logic [1:0]  info_preset;
   logic [3:0]  info_pass [2];
-  logic [1:0]  info_slot;
+  logic [1:0]  info_slot [2];
   logic [1:0]  start_taken;
-  logic [1:0]  start_slot;
+  logic [1:0]  start_slot [2];
   logic [8:0]  wr_ptr [2];
   logic [15:0] cfg [2];
 
@@ -314,7 +314,7 @@ module brx_equalizer #(
     assign final_stage[c] = rel[c] == 5'd0;
     assign state_clear[c] = info_run[c] && info_first[c] && rel[c] == 5'd1;
     // canceller tap words: lag 1 for h1, then lags m - 1 and m of pass m
-    assign preset_addr[c] = {3'b010, info_slot[c], (rel[c] == 5'd1) ? 4'd0 :
+    assign preset_addr[c] = {2'b01, info_slot[c], (rel[c] == 5'd1) ? 4'd0 :
                              (rel[c] == 5'd5) ? info_pass[c] - 4'd2 : info_pass[c] - 4'd1};
   end
 
@@ -782,10 +782,10 @@ module brx_equalizer #(
   // filter-set port B: tap writes, and the canceller's taps of each new
   // burst in the cycles that the tap writes leave free
   logic [1:0] pending;
-  logic       pending_slot [2];
+  logic [1:0] pending_slot [2];
   logic       copy_busy;
   logic       copy_chan;
-  logic       copy_slot;
+  logic [1:0] copy_slot;
   logic [3:0] copy_lag;
   logic       copy_pick;
   logic [1:0] lane_write;
@@ -799,16 +799,16 @@ module brx_equalizer #(
   assign copy_write = copy_busy && !lane_write[copy_chan];
   assign copy_pick = !copy_busy && (|pending);
   assign lane_addr = (u_tap[2] <= 4'd7) ? 8'h17 - 8'(u_tap[2]) : 8'h18 + 8'(u_tap[2] - 4'd8);
-  assign copy_addr = {3'b010, copy_slot, copy_lag - 4'd1};
+  assign copy_addr = {2'b01, copy_slot, copy_lag - 4'd1};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 2'b00;
-      pending_slot[0] <= 1'b0;
-      pending_slot[1] <= 1'b0;
+      pending_slot[0] <= 2'd0;
+      pending_slot[1] <= 2'd0;
       copy_busy <= 1'b0;
       copy_chan <= 1'b0;
-      copy_slot <= 1'b0;
+      copy_slot <= 2'd0;
       copy_lag <= 4'd1;
     end else begin
       for (int c = 0; c < 2; c++) begin

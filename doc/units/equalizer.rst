@@ -247,7 +247,7 @@ Filter-set words
    * - 0x18, 0x19
      - noise predictor taps c1, c2
    * - 0x40 + 16 s + (k - 1), k = 1 to ``PRED_ORDER``
-     - canceller tap a_k of the burst in queue slot s (0 or 1), I in
+     - canceller tap a_k of the burst in queue slot s (0, 1 or 2), I in
        [31:16], Q in [15:0]
 
 The words of each slot above lag ``PRED_ORDER`` are not used.
@@ -307,8 +307,8 @@ for which every burst that reaches the setup is open. The canceller's taps do
 not change while a burst of the channel is open, and the setup reads the
 copied words only after the burst's estimation passes.
 
-The two entries of a channel hold different slots, so the copy of a new
-burst never touches the words of the burst being equalized.
+The three entries of a channel hold different slots, so the copy of a new
+burst never touches the words of a burst still in the queue.
 
 Gain estimate and centre tap
 ----------------------------
@@ -499,17 +499,25 @@ and +127. The first payload symbol carries ``oq_sob`` and the symbol with
 Burst queue
 -----------
 
-Each channel keeps two burst entries: the burst being equalized and the next
-one. An entry holds the start address (``bb_wr_ptrN`` in the cycle of
+Each channel keeps three burst entries: the burst being equalized and the
+next two. An entry holds the start address (``bb_wr_ptrN`` in the cycle of
 ``burst_start``, which is the address written in that cycle), the settings,
 the slot of its canceller taps in the filter set, and after ``burst_end`` the
-end address rounded down to an even sample count. A burst that takes the
-second entry takes the slot that the first does not hold. The next burst of
-a channel can therefore open while the tail of the previous one is
-equalized. A third ``burst_start`` while both entries are taken is not
-equalized and pulses ``buffer_overrun``. In operation this cannot happen,
-because each gap-end strobe comes at least 20 us (102 symbols) ahead of its
-burst and the equalizer lags its input by at most about 222 symbols.
+end address rounded down to an even sample count. A new entry takes the
+lowest slot that is held neither by the entries ahead of it nor by the burst
+that left the queue last. The next bursts of a channel can therefore open
+while the tail of an earlier one is equalized. A fourth ``burst_start``
+while all three entries are taken is not equalized and pulses
+``buffer_overrun``.
+
+In operation this cannot happen. A burst of a channel opens at least 205
+samples (20 us) after the previous burst of that channel closed, so a burst
+opens more than 615 samples after the close of the burst three places ahead
+of it. The equalizer finishes a burst less than 450 samples after its close,
+so that burst has left the queue by then. Two entries are not enough,
+because a short burst between two gaps of 205 samples lets the next burst
+open about 410 samples after the close of a burst that is still being
+equalized.
 
 The lag is largest when both channels open a burst of 128 preamble symbols
 in the same cycle: one channel then waits for the other's estimation, preset
