@@ -215,8 +215,8 @@ Configuration ring and registers
 The ring is a 32-bit shift register on ``clk_cfg``. While ``cfg_frame`` is
 high, each rising edge shifts ``cfg_in`` into bit 0, and ``cfg_out`` shows
 bit 31. A frame is 32 edges with ``cfg_frame`` high, and the first edge with
-``cfg_frame`` low ends it. Frames are separated by at least 12 ``clk_cfg``
-cycles with ``cfg_frame`` low.
+``cfg_frame`` low ends it. The gap that frames need between them is given in
+the interface description, section Configuration ring.
 
 .. list-table:: Command word
    :header-rows: 1
@@ -285,7 +285,8 @@ The memory BIST tests all seven SRAMs with March C- at the core clock rate.
 #. Reset the core datapath (``RING_CTRL.CORE_RST`` or ``rst_n``) and load the
    preamble store again, because March C- leaves every SRAM cleared.
 
-Lowering ``bist_en`` earlier stops the run safely with ``DONE`` low.
+Lowering ``bist_en`` more than four core cycles earlier stops the run safely
+with ``DONE`` low. Within those four cycles the run may still complete.
 
 Scan
 ----

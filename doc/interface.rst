@@ -131,9 +131,11 @@ Sample bus
 
 The front end drives one complex sample on every ``clk_smp`` cycle, tagged by
 ``smp_chan``. ``smp_gate[c]`` is high for the samples of a burst on channel c
-and is read only on words tagged c. A burst on channel c begins with the first
-word tagged c that has ``smp_gate[c]`` high and ends with the first later
-word tagged c that has it low.
+and is read only on words tagged c. Each pair of ``clk_smp`` cycles carries
+one word of each channel, in either order. A burst on channel c begins with
+the first word tagged c that has ``smp_gate[c]`` high and ends with the first
+later word tagged c that has it low. A burst of channel c opens 20 us or more
+after the previous burst of c closed.
 
 ``smp_gap_end[c]`` is a strobe of one ``clk_smp`` cycle, 20 us or more ahead
 of the burst's first sample. A strobe belongs to the word of the same cycle,
@@ -204,14 +206,16 @@ frame ends it, and the word then held is the chip's command:
 A read returns its data in the next frame: when the core answers, bits 15:0
 of the shift register take the register's value and bits 31:16 keep the
 command. A write takes effect in the core within 10 ``clk_cfg`` cycles of the
-frame's end. Frames must be separated by at least 12 ``clk_cfg`` cycles with
-``cfg_frame`` low, which covers the handshake.
+frame's end. Between frames ``cfg_frame`` must stay low for at least 12
+rising edges of ``clk_cfg``, the edge that ends the frame being the first.
+These edges cover the handshake, and ``clk_cfg`` may stop between frames
+once they have passed.
 
 Addresses 0x7E and 0x7F belong to the ring's own stage and answer at once.
 Every other address crosses into the core domain by a request and
 acknowledge handshake. While the ring side sees the core datapath in reset
-it drops such a transfer, leaves the shift register as it was, and sets
-``RING_STATUS.DROPPED``.
+it drops such a transfer, leaves the command in the shift register, and
+sets ``RING_STATUS.DROPPED``.
 
 Reset lengths
 -------------
@@ -252,7 +256,8 @@ Registers
 
 Registers are 16 bits. RW registers are reset by the core hard reset, status
 and counters by the core datapath reset. Unlisted addresses read 0 and ignore
-writes. RW1C bits clear where a 1 is written.
+writes. Bits that no field covers read 0 and ignore writes. RW1C bits clear
+where a 1 is written.
 
 .. list-table::
    :header-rows: 1
@@ -283,9 +288,7 @@ writes. RW1C bits clear where a 1 is written.
      - ``STATUS``
      - RW1C
      - 0
-     - sticky: [0] ``OVERFLOW``, [2:1] ``ABANDONED[1:0]``,
-       [4:3] ``STALE_TAPS[1:0]``, [6:5] ``STROBE_IN_BURST[1:0]``,
-       [8:7] ``ABORT[1:0]``, [9] ``QUEUE_FULL``, [11:10] ``BUFFER_OVERRUN[1:0]``
+     - sticky event bits, listed below
    * - 0x05, 0x06
      - ``SAMPLES_LO``, ``SAMPLES_HI``
      - RO
@@ -329,6 +332,41 @@ writes. RW1C bits clear where a 1 is written.
      - RW1C
      - 0
      - [0] ``DROPPED`` (sticky), [1] ``CORE_IN_RESET`` (live, read only)
+
+Each ``STATUS`` bit is set by its event, bit c of a pair by an event of
+channel c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Set when
+   * - 0
+     - ``OVERFLOW``
+     - a sample word found the sample FIFO full and was dropped
+   * - 2:1
+     - ``ABANDONED[1:0]``
+     - a solve was abandoned because r_0 or an error power was not positive
+   * - 4:3
+     - ``STALE_TAPS[1:0]``
+     - a burst opened before any taps of its channel were committed after
+       the channel's last gap-end strobe outside a burst (strobes before the
+       datapath reset do not count)
+   * - 6:5
+     - ``STROBE_IN_BURST[1:0]``
+     - a gap-end strobe arrived while a burst of its channel was open
+   * - 8:7
+     - ``ABORT[1:0]``
+     - an abort beat was sent on the MAC bus
+   * - 9
+     - ``QUEUE_FULL``
+     - a symbol found the output queue full and was lost
+   * - 11:10
+     - ``BUFFER_OVERRUN[1:0]``
+     - a burst opened while the equalizer held two bursts of its channel
+       (the new burst is not equalized), or the canceller overwrote a sample
+       that the equalizer still had to read
 
 Shared resources
 ----------------

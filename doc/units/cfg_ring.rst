@@ -72,8 +72,8 @@ Frames
 
 The link counts the ``clk_cfg`` edges with ``cfg_frame`` high. The first
 edge with ``cfg_frame`` low ends the frame. The command is taken only if the
-count was exactly 32 and bits 23:16 are zero. Any other frame leaves the
-shift register and every register as they were.
+count was exactly 32 and bits 23:16 are zero. Any other frame is ignored.
+The shift register keeps the bits shifted in, and no register changes.
 
 A command for ``RING_CTRL`` or ``RING_STATUS`` is carried out on the edge
 that ends the frame, and a read loads bits 15:0 of the shift register on
@@ -89,9 +89,9 @@ unanswered.
    * - address 0x7E or 0x7F
      - carried out at once
    * - other address, ``CORE_IN_RESET`` set
-     - dropped, ``DROPPED`` set, shift register unchanged
+     - dropped, ``DROPPED`` set, command left in the shift register
    * - other address, previous command unanswered
-     - ignored, shift register unchanged
+     - ignored, command left in the shift register
    * - other address
      - request sent; a read's answer replaces bits 15:0 when it arrives
 
@@ -126,9 +126,9 @@ description to hold, the owner of the preamble store must answer
 ``ring_ps_req`` within 64 core cycles.
 
 A preamble store access that is waiting when the core datapath reset
-asserts is ended without being served. A read then answers 0, a write is
-lost, and ``PS_ADDR`` does not advance. ``ring_ps_req`` is low while the
-datapath is in reset.
+asserts is ended. A read answers 0, a write may or may not reach the store,
+and ``PS_ADDR`` does not advance. ``ring_ps_req`` is low while the datapath
+is in reset.
 
 Registers
 ---------
@@ -238,7 +238,7 @@ and 12 and from random start states. It checks:
 * the ``SAMPLES_LO`` and ``SAMPLES_HI`` hold;
 * ``PS_DATA`` writes and reads with the address increment and its wrap;
 * a core soft reset, under which a write, a read and a ``PS_DATA`` read are
-  dropped with the shift register unchanged, ``DROPPED`` and
+  dropped with the command left in the shift register, ``DROPPED`` and
   ``CORE_IN_RESET`` are set, ``STATUS`` is cleared and ``CTRL`` is kept,
   followed by a read in the first frame after the release;
 * a sample soft reset, and both together;

@@ -348,15 +348,16 @@ and h1 = sat16(-a_1) for each part. The unit then works one step per cycle:
 From the start of the setup, P is shifted right once per cycle while it is
 not zero; the number of shifts is the bit length of P. Every burst sample
 used by the filters and the LMS is then ``sat16(rnd(s, n_s))`` for n_s > 0,
-``s`` for n_s = 0 and ``sat16(s << -n_s)`` for n_s < 0. The shift brings any
-burst level into the same range of samples, so the taps and the step sizes
-do not depend on the input level, and w3 comes out between about 0.35 and
-2. The setup takes 106 to 110 cycles after its start, counting the wait for
-the lane.
+``sat16(s)`` for n_s = 0 and ``sat16(s << -n_s)`` for n_s < 0. The shift
+brings any burst level into the same range of samples, so the taps and the
+step sizes do not depend on the input level, and w3 comes out between about
+0.35 and 2. The setup takes 106 to 110 cycles after its start, counting the
+wait for the lane.
 
 At symbol 0 the FFE taps are w3 at tap 3, w4 = sat16(rnd(w3 * h1, 11)) at
-tap 4 and zero elsewhere. Lane U forms w4 in the slot of tap 4's update,
-with the product added to zero instead of subtracted from the tap.
+tap 4 and zero elsewhere, and the predictor taps c1 and c2 are zero. Lane U
+forms w4 in the slot of tap 4's update, with the product added to zero
+instead of subtracted from the tap.
 
 Feedback preset
 ~~~~~~~~~~~~~~~

@@ -80,7 +80,8 @@ the window holds fewer than 1,024 samples.
 
 A segment of channel c starts at:
 
-- the first gap sample of c after the datapath reset or an order change;
+- the first gap sample of c after the datapath reset or an order change, if
+  no burst of c has been open since;
 - the (P+1)-th gap sample of c after a burst closes, the closing word counting
   as the first, where P is ``PRED_ORDER``;
 - the (P+1)-th gap sample of c after a fold of c, or after a burst of c was
