@@ -131,10 +131,14 @@ class Stream:
         self.strobes = {}
         self.quiet = []
         self.gate_noise = []
+        self.noise_changes = []
         self.pattern = None
 
     def set_tones(self, word, chan, tones):
         self.tone_changes.append((word, chan, tones))
+
+    def set_noise(self, word, rms, rng):
+        self.noise_changes.append((word, rms, rng))
 
     def add_burst(self, plan):
         self.bursts.append(plan)
@@ -157,6 +161,9 @@ class Stream:
     def render(self, length):
         tones = [[], []]
         changes = sorted(self.tone_changes, key=lambda change: change[0])
+        noise_changes = sorted(self.noise_changes, key=lambda change: change[0])
+        noise_index = 0
+        noise, noise_rng = self.noise, self.rng
         sample_index = [0, 0]
         pending = [sorted([b for b in self.bursts if b.chan == c], key=lambda b: b.start_word) for c in (0, 1)]
         active = [None, None]
@@ -169,6 +176,9 @@ class Stream:
                 _, chan, new_tones = changes[change_index]
                 tones[chan] = new_tones
                 change_index += 1
+            while noise_index < len(noise_changes) and noise_changes[noise_index][0] <= word:
+                _, noise, noise_rng = noise_changes[noise_index]
+                noise_index += 1
             chan = self.channel_of(word)
             n = sample_index[chan]
             sample_index[chan] += 1
@@ -193,7 +203,7 @@ class Stream:
             if any(start <= word < stop for start, stop in self.quiet):
                 value = 0j
             else:
-                value += complex(self.rng.gauss(0, self.noise), self.rng.gauss(0, self.noise))
+                value += complex(noise_rng.gauss(0, noise), noise_rng.gauss(0, noise))
             i = quantize(value.real)
             q = quantize(value.imag)
             gates = gate_level[0] | (gate_level[1] << 1)
@@ -681,7 +691,67 @@ def run_carrier(case):
     case.strobed_burst(1, word + 40, 100)
     word += 40 + LEAD_WORDS + case.burst_words(200, 32) + 200
     case.expect(("solves", 0, 1))
+    word += chip_model.Chip.DRAIN_WORDS
+    for seed in CARRIER_SCENES:
+        word = carrier_scene(case, word, seed)
     return word
+
+
+# scenes of the carrier case drawn at random, each after a core reset, with
+# three 64-QAM bursts on each channel under a steady carrier at band centre
+CARRIER_SCENES = (1, 2, 3, 4, 5, 6)
+SCENE_PRE_LEN = 32
+SCENE_PAYLOAD = 150
+SCENE_BURSTS = 3
+SCENE_GAP_EXTRA = 270
+
+
+def carrier_scene(case, word, seed):
+    rng = random.Random(seed)
+    script = case.script
+    order = case.pred_order
+    cfg = eq_cfg(eq.QAM64, SCENE_PRE_LEN)
+    levels = eq.constellation(eq.QAM64)
+    word = max(word, script.cursor) + 1 & ~1
+
+    # core reset and set-up in silence
+    script.write(RING_CTRL, 1, word)
+    script.write(RING_CTRL, 0)
+    case.cfg = [cfg, cfg]
+    script.write(chip_model.REG_EQ_CFG0, cfg)
+    script.write(chip_model.REG_EQ_CFG1, cfg)
+    script.write(chip_model.REG_CTRL, order + 0x20)
+    case.preambles = [[(rng.choice(levels), rng.choice(levels)) for _ in range(SCENE_PRE_LEN)] for _ in (0, 1)]
+    case.load_preambles()
+    flush_word = max(quiet_window(case, word), script.cursor) + 1 & ~1
+    case.stream.silence(word, flush_word + 1)
+    flush(case, flush_word)
+
+    # the carrier's phase stays within 0.3 rad of a diagonal, so that the
+    # input never clips
+    for chan in (0, 1):
+        phase = math.pi / 4 + rng.randrange(4) * math.pi / 2 + rng.uniform(-0.3, 0.3)
+        ingress(case, flush_word, chan, Tone(0.0, 400.0, phase))
+    case.stream.set_noise(flush_word, 0.8, random.Random(rng.getrandbits(32)))
+
+    # bursts at 8 to 10 LSB for each unit of the odd-integer levels
+    gap = 2 * (WINDOW_SAMPLES + order + SCENE_GAP_EXTRA)
+    length = 2 * 2 * (SCENE_PRE_LEN + SCENE_PAYLOAD)
+    step = levels[1] - levels[0]
+    end = flush_word
+    for chan, lag in ((0, 0), (1, rng.randint(0, 40))):
+        begin = flush_word + lag
+        for _ in range(SCENE_BURSTS):
+            burst_word = begin + gap
+            case.stream.strobe(burst_word - words(rng.uniform(20.0, 23.0)), chan)
+            gain = rng.uniform(8.0, 10.0) * 2 / step * cmath.exp(1j * rng.uniform(0, 2 * math.pi))
+            plan = BurstPlan(chan, burst_word, eq.QAM64, SCENE_PRE_LEN, SCENE_PAYLOAD, case.preambles[chan],
+                             gain, rng, check_tx=True)
+            case.plans.append(plan)
+            case.stream.add_burst(plan)
+            begin = burst_word + length
+        end = max(end, begin)
+    return end + chip_model.Chip.DRAIN_WORDS
 
 
 def run_workload(case):
