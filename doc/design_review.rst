@@ -150,8 +150,8 @@ The last column names the test or run that must show the fix.
        burst. The decision probe (verification plan, Decisions against the
        transmitted symbols) found two causes: the noise predictor cannot
        stand in for feedback taps on the decisions (fitted by least squares
-       over the preamble it still leaves 214 of the carrier run's 300
-       decisions wrong), and LMS from a centre tap does not reach usable
+       over the preamble it still leaves 214 of the 300 decisions of the
+       carrier run's first scene wrong), and LMS from a centre tap does not reach usable
        filters within a preamble of 16 to 32 symbols. The canceller now
        gives the equalizer its taps, which the equalizer copies at each
        burst start. The setup unit takes the first two terms of the inverse
@@ -160,13 +160,19 @@ The last column names the test or run that must show the fix.
        taps from the canceller's response after that filter, sampled by the
        transmit pulse. The feedforward and feedback taps are trained by LMS
        on the error ahead of the noise predictor, which stays, with a step
-       set from the power of the samples between. The carrier run has 0 of
-       200 decisions wrong at orders 8, 10 and 12, and all runs 823 of 4,840
-       at order 8 (2,515 before), most of the rest where the input clips.
+       set from the power of the samples between. The carrier run's first
+       scene has 0 of 200 decisions wrong at orders 8, 10 and 12, and the
+       runs without the carrier scenes had 823 of 4,840 wrong at order 8
+       (2,515 before), most of the rest where the input clips.
        The change reopened the frozen RTL once, and the layout was rebuilt
        at the fixed outline.
-     - Testbench run with a strong carrier, decisions against transmitted
-       symbols.
+     - Testbench run ``carrier``, decisions against the transmitted
+       symbols in its first scene and in six random scenes of this case,
+       and the model over 96 scenes at each of orders 8, 10 and 12
+       (``tests/carrier_scenes.py``). The target is missed in some scenes:
+       the run has 52 of 5,600 decisions wrong, all in two of its random
+       scenes, and the model has wrong decisions in 22 of 96 scenes at
+       order 8 (verification plan, Carrier scenes).
    * - S2
      - Ingress that fades during the window makes the lag products at the
        window's start use samples from before it, so lag 1 can exceed lag 0,

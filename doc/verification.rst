@@ -120,8 +120,10 @@ a stimulus word.
      - S2
    * - ``carrier``
      - 64-QAM on channel 0 under a steady carrier of 400 LSB at band centre,
-       decisions also compared with the transmitted symbols
-     - 51,000
+       then six random scenes of the same case, each after a core reset
+       (Carrier scenes below); decisions also compared with the transmitted
+       symbols
+     - 692,000
      - S1
    * - ``workload``
      - 64-QAM bursts of 260 symbols, one channel's gap window under the other
@@ -229,8 +231,11 @@ Decisions against the transmitted symbols
 
 The bench compares every soft decision with the model bit for bit, so the chip
 decides exactly as the model does. Only the ``carrier`` run also compares its
-64-QAM burst with the transmitted symbols, and prints the count as
-``transmitted_symbol_errors``, whose goal is none (design review S1). The case
+64-QAM bursts with the transmitted symbols, and prints the count over all of
+them as ``transmitted_symbol_errors``, whose goal is none (design review S1).
+No other run prints the figure, so sign-off's goal sees that total. The goal
+is not met, as the next section shows, and the bench still passes because
+every decision equals the model's. The case
 generator counts the same for every burst that the model decodes and that no
 reset can cut, and prints it for each run (``python3 tests/gen_cases.py
 --order 8``). At order 8 the model, and therefore the chip, decides these
@@ -249,8 +254,8 @@ payload symbols wrongly:
      - 600
      - 22
    * - ``carrier``
-     - 300
-     - 0
+     - 5,700
+     - 52
    * - ``workload``
      - 1,040
      - 498
@@ -276,8 +281,8 @@ payload symbols wrongly:
      - 540
      - 40
    * - all runs
-     - 4,840
-     - 694
+     - 10,240
+     - 746
 
 A symbol counts as wrong when its I or Q soft decision lies half the level
 spacing or more from the transmitted level (for QPSK, when it is not on the
@@ -288,8 +293,9 @@ the 64-QAM bursts of ``workload`` have 89 to 220 of 260 wrong and the
 burst of each channel of ``basic`` (18 and 43 of 60), which starts before
 the channel's first solve has loaded and so runs with zero taps, in the
 burst of ``protocol`` that meets stale taps on purpose (40 of 60), in two
-of the four 64-QAM bursts of ``qam64`` (7 and 15 of 150), and in the weak
-QPSK burst of ``long_gap`` (2 of 100).
+of the four 64-QAM bursts of ``qam64`` (7 and 15 of 150), in the weak
+QPSK burst of ``long_gap`` (2 of 100), and in two of the 36 bursts of the
+random scenes of ``carrier`` (42 and 10 of 150).
 
 ``tests/decision_probe.py`` sets these figures against floating-point
 references. It takes each burst's canceled samples from the model and
@@ -333,7 +339,7 @@ or Q sits at the limit of the 10-bit input, on both channels
     run           symbols   model      ls    nlms      np  preset  before  clipped input
     basic             720      61      18     291      85      66      72  0 of 1824
     qam64             600      22       1     530     540      14     133  0 of 1392
-    carrier           300       0       6     180     214       0       0  0 of 680
+    carrier          5700      52       6    4957    4921      10     452  0 of 13784
     workload         1040     498     615     967     959     513     509  136 of 2208
     throughput        280       0       0     108      94       0       0  0 of 624
     solver            240       0       0       0       0       0       0  0 of 608
@@ -342,11 +348,12 @@ or Q sits at the limit of the 10-bit input, on both channels
     resets            400       0       0       0       0       0       0  0 of 2026
     long_gap          200      73      81     148     133     118      67  33 of 448
     protocol          540      40       1      99      17      12      42  0 of 1337
-    all              4840     694     722    2421    2044     723     823
+    all             10240     746     722    7198    6751     733    1275
 
 The columns show why the planned equalizer, an 8-tap feedforward filter
 and the 2-tap noise predictor trained by LMS from a centre tap, decided
-2,515 of these symbols wrongly before the change of design review S1. Its
+2,515 of the 4,840 symbols of the runs without the carrier scenes wrongly
+before the change of design review S1. Its
 noise predictor cannot stand in for feedback taps on the decisions: even
 with both filters fitted by least squares over the preamble (``np``) it
 leaves 540 of the 600 decisions of ``qam64`` wrong, because the
@@ -354,13 +361,14 @@ canceller's response leaves a feedforward error that two predictor taps do
 not whiten. And LMS from the centre tap (``nlms``) does not reach usable
 filters within the preamble, while least squares with two feedback taps
 (``ls``) decodes every run whose input does not clip (26 wrong of the other
-runs' 3,600 symbols). The preset needs no solve and leaves 723 wrong, as
-least squares does. The equalizer in fixed point (``model``) follows the
-preset and keeps the noise predictor. It decides the ``carrier`` run and
-every run without clipping but ``basic``, ``qam64`` and ``protocol``
-without error, and leaves fewer wrong than the floating-point preset (694
-against 723), though 8 more in ``qam64``. The specification sets no error
-rate, and no limit or goal but the ``carrier`` goal judges these figures.
+runs' 9,000 symbols, none in the carrier scenes). The preset needs no solve
+and leaves 733 wrong, about as many as least squares. The equalizer in
+fixed point (``model``) follows the preset and keeps the noise predictor.
+It decides every run without clipping but ``basic``, ``qam64``,
+``carrier`` and ``protocol`` without error, and leaves 746 wrong against
+the floating-point preset's 733, 8 more in ``qam64`` and 42 more in
+``carrier``. The specification sets no error rate, and no limit or goal
+but the ``carrier`` goal judges these figures.
 
 The column ``before`` is the equalizer's training before design review S5:
 a training step half as large (a gear of 3, where it is now 4) and the
@@ -370,6 +378,69 @@ step the feedforward taps left their preset little before the payload, and
 the wrong decisions of ``qam64`` came in runs, 133 of 600. The present
 training leaves 22 of them wrong and every other run at or below the
 earlier count but ``long_gap``, whose clipped 16-QAM burst has 6 more.
+
+Carrier scenes
+--------------
+
+The ``carrier`` run draws six scenes of the case of design review S1 after
+its first one, and ``tests/carrier_scenes.py`` draws many more for the
+model alone. A scene is made from its seed by ``carrier_scene`` in
+``tests/gen_cases.py``:
+
+* a core reset, then ``EQ_CFG`` of both channels at 64-QAM with
+  ``PRE_LEN`` 32, ``MU_FFE`` 4 and ``MU_NP`` 4, ``CTRL.ORDER`` at
+  ``PRED_ORDER`` with ``AVG_SHIFT`` 2, and 32 random 64-QAM preamble
+  symbols a channel
+* a silent window that a strobe on both channels folds, so that the first
+  gap window starts at a known word
+* on each channel a steady carrier of 400 LSB at 0 Hz, at 45 degrees plus a
+  random multiple of 90 degrees and within 0.3 rad of it, so that no sample
+  reaches the limits of the 10-bit input, and white noise of 0.8 LSB rms in
+  I and in Q
+* three bursts a channel of 32 preamble and 150 payload symbols (364
+  samples), with raised-cosine pulses of roll-off 0.25 at two samples a
+  symbol, 8 to 10 LSB for each unit of the odd-integer levels and a random
+  phase, each after a gap of 1,024 + ``PRED_ORDER`` + 270 samples and
+  strobed 20 to 23 us ahead, with channel 1 up to 20 samples behind
+  channel 0
+
+The ``carrier`` run takes seeds 1 to 6 at the chip's order. Its first
+scene has 0 of 200 decisions wrong, and the six random scenes 52 of 5,400,
+42 in the first burst of channel 0 of seed 1 and 10 in the first burst of
+channel 1 of seed 3. Every decision equals the model's, so the run ends
+with ``BENCH PASS`` and prints 52 of 5,600 as its figure.
+
+``python3 tests/carrier_scenes.py`` runs the model over seeds 1 to 96 at
+orders 8, 10 and 12 (about 20 s on four processes) and lists each scene
+with a wrong decision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PRED_ORDER``
+     - Scenes with a wrong decision
+     - Bursts with a wrong decision
+     - Payload symbols decided wrongly
+   * - 8
+     - 22 of 96
+     - 36 of 576
+     - 537 of 86,400
+   * - 10
+     - 21 of 96
+     - 29 of 576
+     - 417 of 86,400
+   * - 12
+     - 27 of 96
+     - 42 of 576
+     - 555 of 86,400
+
+A burst that goes wrong has 1 to 105 of its 150 payload symbols wrong,
+often in a run, and it can be any of the three bursts of a channel. In the
+six scenes of the ``carrier`` run the decision probe's floating-point
+preset leaves 10 wrong and least squares none. The wrong decisions
+therefore come from the equalizer as the equalizer chapter specifies it,
+the preset and its fixed-point training, which the model follows bit for
+bit. The target of no wrong decision is not met.
 
 Model composition
 -----------------
@@ -386,10 +457,10 @@ and no word is processed while one of them is held.
 
 Each run is made by ``tests/gen_cases.py``, which builds the channel
 (raised-cosine pulses at two samples a symbol, tones of ingress, Gaussian
-noise of 2 LSB, rounding and clipping to 10 bits), the script and the
-expected symbols. A ring action lands in the core some words after the word
-at which it starts, between 56 and 93 words for a frame and within ten words
-for a pin. The generator runs the model twice, once with every action at
+noise of 2 LSB, or 0.8 LSB in the carrier scenes, rounding and clipping to
+10 bits), the script and the expected symbols. A ring action lands in the
+core some words after the word at which it starts, between 56 and 93 words
+for a frame and within ten words for a pin. The generator runs the model twice, once with every action at
 the earliest word and once at the latest, and refuses a case whose bursts
 differ between the two. Reads whose value differs have those bits masked.
 

@@ -23,13 +23,13 @@ verdict comes from `make signoff` run in a fresh clone of commit `5dfa4d0`
 ([runs/signoff12](runs/signoff12.rst)), which rebuilt the layout of
 [runs/signoff11](runs/signoff11.rst) exactly and matched every recorded
 figure. Every applicable check passes
-(function and the goal on decisions under a strong carrier, timing in every
-mode and corner, static drop, DRC with density rules, LVS, antennas,
-equivalence, gate-level simulation with BIST on the final netlist, coverage,
-mutants and the three planted faults) except one item listed in
-`signoff/pending`: sign-off counts the bond pads as signal wiring above
-Metal5. Three checks do not apply: frozen and rebuilt, which judge an ECO,
-and levels, which judges a hierarchy.
+(function, timing in every mode and corner, static drop, DRC with density
+rules, LVS, antennas, equivalence, gate-level simulation with BIST on the
+final netlist, coverage, mutants and the three planted faults) except two
+items listed in `signoff/pending`: sign-off counts the bond pads as signal
+wiring above Metal5, and decisions under a strong carrier miss their goal
+in some random scenes. Three checks do not apply: frozen and rebuilt, which
+judge an ECO, and levels, which judges a hierarchy.
 
 ## Targets and results
 
@@ -54,7 +54,7 @@ figures, of the layout before design review S5, are in
 | Sustained input rate | 6.0 core cycles a sample or less | 6.0 | bench `throughput` |
 | Solver, idle | 1,000 cycles or less from the strobe | 470 | bench `solver` |
 | Solver, two strobes together | 2,457 cycles (20 us) or less | 865 | bench `solver` |
-| Decisions under a strong carrier | all correct | 0 of 200 wrong (175 before design review S1) | bench `carrier` |
+| Decisions under a strong carrier | all correct | not met: 52 of 5,600 wrong, all in two of six random scenes (first scene 0 of 200, 175 before design review S1); the model finds wrong decisions in 22 of 96 such scenes at order 8 (537 of 86,400) | bench `carrier`; `python3 tests/carrier_scenes.py` |
 | Static drop, worst rail, 1.25 times the virus power | 2% (1.6% at 1x) | 0.12% (1.17 mV, 0.10% at 1x, VSS); VDD 0.11% | signoff11 `ir` (46.3 mW workload), own drop report on signoff11 |
 | Clock buffers and gates, 1.25 times | 1.5% | 0.12%, worst of 1,930 clock cells | own drop report |
 | Grid current density, 1.25 times the virus current | none stated; held to the technology LEF's DC limits | 25.0% of the limit at worst (Metal3 and Metal5 of VSS); vias at 15.7% or under | own current-density report on signoff11 |
@@ -80,9 +80,8 @@ figures, of the layout before design review S5, are in
 
 Closed: the specification and interface description, the bit-exact model,
 the RTL of every unit at full size, frozen again after the equalizer changes,
-the self-checking testbench (twelve runs, all bit-exact with the model), the
-goal on decisions under a strong carrier, coverage and mutants, constraints
-for the three modes, synthesis, the floorplan with its frozen outline, pad
+the self-checking testbench (twelve runs, all bit-exact with the model),
+coverage and mutants, constraints for the three modes, synthesis, the floorplan with its frozen outline, pad
 ring, power grid, scan insertion, the designed clock trunk, routing (but for
 sign-off's top-layer item below), antenna repair, fill, GDS, DRC, LVS,
 equivalence, static drop, the grid's current density, and the hand-off
@@ -103,11 +102,19 @@ Open, each listed in `signoff/pending` or in the run records:
   The limit's source, the specification's rule that signals route on
   Metal1 to Metal5, concerns wiring, while the check also counts every
   port, and a die's ports are its bond pads.
+- Decisions under a strong carrier miss their target that all are right.
+  The carrier run's six random scenes of the case of design review S1
+  decide 52 of 5,400 payload symbols wrongly, in two of 36 bursts, and the
+  model's sweep (`python3 tests/carrier_scenes.py`) finds a wrong decision
+  in 22 of 96 scenes at order 8 (537 of 86,400 symbols), 21 at order 10
+  and 27 at order 12. The chip decides exactly as the bit-exact model of
+  the equalizer chapter does, so the target needs a change of the
+  equalizer (verification plan, Carrier scenes).
 - The receiver still decides some symbols wrongly where no goal judges it.
-  Over all the bench's runs the model, which the chip matches bit for bit,
-  decides 694 of 4,840 payload symbols wrongly (823 before the training
-  change of design review S5, and 2,515 before the preset of S1), most of
-  them in the two runs whose input clips. The 64-QAM bursts of `qam64` have
+  Over the bench's runs without the carrier scenes the model, which the
+  chip matches bit for bit, decides 694 of 4,840 payload symbols wrongly
+  (823 before the training change of design review S5, and 2,515 before
+  the preset of S1), most of them in the two runs whose input clips. The 64-QAM bursts of `qam64` have
   22 of 600 wrong (133 before S5), where the floating-point form of the same
   preset leaves 14; the clipped 16-QAM burst of `long_gap` has 71 of 100, 6
   more than before S5 (verification plan, Decisions against the transmitted
