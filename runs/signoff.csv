@@ -2,8 +2,8 @@ name,figure,value
 brx_chip,bench_sample_interval_cycles,6
 brx_chip,bench_solver_cycles,470
 brx_chip,bench_solver_pair_cycles,865
-brx_chip,bench_transmitted_symbol_errors,0
-brx_chip,bench_transmitted_symbols,200
+brx_chip,bench_transmitted_symbol_errors,52
+brx_chip,bench_transmitted_symbols,5600
 brx_chip,cell_area_um2,1.24296e+06
 brx_chip,core_area_um2,3.23611e+06
 brx_chip,die_area_um2,6.4516e+06
