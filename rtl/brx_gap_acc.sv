@@ -481,10 +481,24 @@ module brx_gap_acc #(
     .ac_dout        (ac_dout)
   );
 
-  // a folding channel takes no products until its fold has read the windows
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(product_a_valid && (fold_request[product_a_chan] || (clear_valid && clear_chan == product_a_chan))));
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(product_b_valid && (fold_request[product_b_chan] || (clear_valid && clear_chan == product_b_chan))));
+  // products of the folded window must reach each lag before the fold reads it, and products of
+  // the next segment only after the fold has cleared it. A channel with a zero count that is not
+  // accumulating has taken no sample since the fold, so its products belong to the folded window.
+  for (genvar chan = 0; chan < 2; chan++) begin : g_fold_check
+    for (genvar lag = 0; lag <= PRED_ORDER; lag++) begin : g_lag
+      localparam logic [4:0] READ = 5'((lag / 4) * 8 + lag % 4 + 2);
+      localparam logic [4:0] CLEAR = 5'((lag / 4) * 8 + lag % 4 + 4);
+
+      assert property (@(posedge clk) disable iff (!rst_n)
+        !((lag == 0 ? square_valid && square_chan == chan
+                    : (lag % 2 == 1 ? product_a_valid && product_a_chan == chan && product_a_lag == 4'(lag)
+                                    : product_b_valid && product_b_chan == chan && product_b_lag == 4'(lag)))
+          && (count_q[chan] == '0 && !active_q[chan]
+              ? !u_fold.outstanding[chan]
+                || (u_fold.running && u_fold.fold_chan == chan && {u_fold.group, u_fold.phase} >= READ)
+              : u_fold.outstanding[chan]
+                && !(u_fold.running && u_fold.fold_chan == chan && {u_fold.group, u_fold.phase} > CLEAR))));
+    end
+  end
 
 endmodule

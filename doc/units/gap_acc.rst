@@ -179,9 +179,10 @@ products. The P gap samples skipped after a fold guarantee this. The first new
 product of a folded channel reaches its window at the end of cycle
 t+6(P+1)+2 or later, while the second fold of a double strobe ends in cycle
 t+7+16G (56 against 55 at ``PRED_ORDER`` 8, 80 against 71 at 12).
-The first group, which holds lag 0, is written far earlier. An assertion in
-the RTL checks that no product reaches the window of a channel whose fold is
-being requested or cleared.
+The first group, which holds lag 0, is written far earlier. For every lag of
+both channels, an assertion in the RTL checks that a product of the window
+being folded reaches that lag's window before the fold reads it, and that a
+product of the next segment reaches it only after the fold has cleared it.
 
 Order changes
 -------------
@@ -214,10 +215,11 @@ Verification
 
 The testbench in ``tests/unit/gap_acc`` drives word streams generated from the
 model, with both channels, runs of one channel at the full rate, gaps and
-bursts of many lengths, strobes inside and outside bursts, strobes of both
-channels in one word with complete windows, strobes during a channel's own
-fold, order and shift changes, and sample-side resets. ``u_ac`` is modelled
-with the wrapper's timing and starts with random contents, and the solver's
+bursts of many lengths, strobes inside and outside bursts, strobes on the
+word that completes a window and on the next word, strobes of both channels
+in one word with complete windows, strobes during a channel's own fold, order
+and shift changes, and sample-side resets. ``u_ac`` is modelled with the
+wrapper's timing and starts with random contents, and the solver's
 reads are issued at random and checked. At each ``solve_req`` pulse the
 channel's ``u_ac`` words are compared with the model's averages, and every
 ``strobe_in_burst`` pulse is checked in its cycle. Runs of 600,000 cycles at

@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", ".."))
 
-from model.gap_acc import GapAccumulator  # noqa: E402
+from model.gap_acc import ACTIVE, WINDOW, GapAccumulator  # noqa: E402
 
 # a fold pair and its solve requests are over well inside this many cycles
 QUIET_CYCLES = 150
@@ -63,9 +63,11 @@ def generate(pred_order, seed, cycles, out_dir):
     next_word = 3
     run_chan = 0
     follow = [0, 0]
+    strobe_next = 0
     last_strobe = -QUIET_CYCLES
     reset_until = -1
-    counts = {"words": 0, "strobes": 0, "in_burst": 0, "order_changes": 0, "aborts": 0, "double": 0}
+    counts = {"words": 0, "strobes": 0, "in_burst": 0, "order_changes": 0, "aborts": 0, "double": 0,
+              "completing": 0}
 
     for cycle in range(cycles):
         valid = 0
@@ -103,6 +105,8 @@ def generate(pred_order, seed, cycles, out_dir):
             valid = 1
             if cycle < 10:
                 strobes = 3
+            strobes |= strobe_next
+            strobe_next = 0
             if channel.in_burst:
                 gate = 1
                 i, q = rng.randint(-512, 511), rng.randint(-512, 511)
@@ -114,6 +118,18 @@ def generate(pred_order, seed, cycles, out_dir):
                     strobes |= 1 << chan
             else:
                 i, q = sample(rng, channel)
+
+                # strobe on the word that completes the window or on the next word, with the
+                # lane products of the words before it still in flight
+                completing = (model.state[chan] == ACTIVE and model.count[chan] == WINDOW - 1
+                              and not model.burst_open[chan])
+                if completing and rng.random() < 0.5:
+                    if rng.random() < 0.5:
+                        strobes |= 1 << chan
+                    else:
+                        strobe_next = 1 << chan
+                    counts["completing"] += 1
+
                 other = chan ^ 1
                 hold = model.complete(chan) and not model.complete(other) and rng.random() < 0.6
                 if channel.strobe_at is not None and channel.remaining == channel.strobe_at and not hold:
@@ -144,6 +160,8 @@ def generate(pred_order, seed, cycles, out_dir):
             spacing = 6 if rng.random() < 0.92 else rng.randint(7, 40)
             if rng.random() < 0.003:
                 spacing = rng.randint(100, 400)
+            if strobe_next:
+                spacing = 6
             next_word = cycle + spacing
 
         lines.append("%x %x %03x %03x %x %x %x %x %x %x" % (
@@ -158,9 +176,10 @@ def generate(pred_order, seed, cycles, out_dir):
                 handle.write(" ".join("%08x%08x" % (i & 0xffffffff, q & 0xffffffff) for i, q in average) + "\n")
     with open(os.path.join(out_dir, "counts.txt"), "w") as handle:
         handle.write("%d %d\n" % (len(solves[0]), len(solves[1])))
-    print("pred_order %d seed %d: %d cycles, %d words, %d strobes (%d double, %d in bursts), "
+    print("pred_order %d seed %d: %d cycles, %d words, %d strobes (%d double, %d in bursts, %d at completion), "
           "%d order changes, %d sample resets, solves %d/%d"
           % (pred_order, seed, cycles, counts["words"], counts["strobes"], counts["double"], counts["in_burst"],
+             counts["completing"],
              counts["order_changes"], counts["aborts"], len(solves[0]), len(solves[1])))
 
 
