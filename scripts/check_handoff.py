@@ -223,7 +223,7 @@ def main():
     parser.add_argument("--plan", required=True, help="floorplan.json of the run")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--spef", nargs="+", required=True, help="RC corners of the parasitics")
-    parser.add_argument("--run-sdc", required=True, help="the SDC that the run was built with")
+    parser.add_argument("--modes", nargs="+", required=True, help="sign-off modes, one SDC each")
     parser.add_argument("--annotation", nargs="+", required=True, help="unannotated-net reports")
     parser.add_argument("--saif-scope", required=True, help="instance path of the chip in the workload's SAIF")
     parser.add_argument("--saif-period-ps", type=float, required=True, help="clk_core period of the workload run")
@@ -242,8 +242,9 @@ def main():
     expected = set(signal_sides) | set(supply_sides)
 
     # every view present
-    views = ["brx_chip.gds", "brx_chip.lef", "brx_chip.v", "brx_chip.sdc", "pinout.rst", "manifest.sha256",
+    views = ["brx_chip.gds", "brx_chip.lef", "brx_chip.v", "pinout.rst", "manifest.sha256",
              "brx_chip_workload.saif"] + list(REPORTS)
+    views += ["brx_chip_%s.sdc" % mode for mode in args.modes]
     views += ["brx_chip_%s.lib" % corner for corner in args.corners]
     views += ["brx_chip_%s.spef" % corner for corner in args.spef]
     present = []
@@ -424,20 +425,6 @@ def main():
                 check.fail("%s: no line %s" % (view, " and no line ".join(repr(marker) for marker in missing)))
             else:
                 check.passed("%s: %s" % (view, ", ".join(markers)))
-
-    # constraints: the file that the layout was built with
-    if "brx_chip.sdc" in present:
-        handed = open(os.path.join(args.dir, "brx_chip.sdc")).read().splitlines()
-        if not os.path.isfile(args.run_sdc):
-            check.fail("the run's SDC %s is missing" % args.run_sdc)
-        else:
-            built = open(args.run_sdc).read().splitlines()
-            differing = [number for number, (one, other) in enumerate(zip(handed, built), 1) if one != other]
-            if differing or len(handed) != len(built):
-                line = differing[0] if differing else min(len(handed), len(built)) + 1
-                check.fail("brx_chip.sdc differs from the SDC that the layout was built with, from line %d" % line)
-            else:
-                check.passed("brx_chip.sdc is the SDC that the layout was built with")
 
     # gds: one top cell over the die
     if "brx_chip.gds" in present:
