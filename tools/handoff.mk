@@ -1,4 +1,5 @@
-# hand-off views of a routed run: make handoff-views [HANDOFF_RUN=final] [HANDOFF_GDS=FILE]; make pinout
+# hand-off views of a routed run: make handoff-views [HANDOFF_RUN=final] [HANDOFF_GDS=FILE]; make pinout;
+# make handoff-sdc writes and checks the constraints of every sign-off mode alone
 
 HANDOFF_RUN ?= final
 HANDOFF_DIR = build/handoff
@@ -30,15 +31,21 @@ handoff_libs = $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
 HANDOFF_IR ?= build/signoff/brx_chip/ir
 HANDOFF_CLOCK_CELLS = build/flow/$(HANDOFF_RUN)/reports/ihp-sg13g2/brx_chip/base/clock_6_final_slow.tsv
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,brx_chip.gds brx_chip.lef brx_chip.v brx_chip.sdc \
+# one SDC per mode, with the files and order of the sign-off configuration
+HANDOFF_CONFIG = signoff/brx_chip.toml
+HANDOFF_MODES := $(shell python3 scripts/handoff_sdc.py --config $(HANDOFF_CONFIG) --names)
+HANDOFF_SDC = $(foreach mode,$(or $(HANDOFF_MODES),unreadable),$(HANDOFF_DIR)/brx_chip_$(mode).sdc)
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,brx_chip.gds brx_chip.lef brx_chip.v $(notdir $(HANDOFF_SDC)) \
   brx_chip_nominal.spef pinout.rst brx_chip_workload.saif $(foreach corner,$(HANDOFF_CORNERS),brx_chip_$(corner).lib) \
   brx_chip_ir_drop.rpt brx_chip_clock_cell_drop.rpt brx_chip_grid_current.rpt brx_chip_bist_final.log)
 
-.PHONY: handoff-views pinout
+.PHONY: handoff-views handoff-sdc pinout
 
 handoff-views: $(HANDOFF_DIR)/manifest.sha256
+	python3 scripts/handoff_sdc.py --config $(HANDOFF_CONFIG) --check $(HANDOFF_DIR)
 	python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --plan $(HANDOFF_PLAN) \
-	  --corners $(HANDOFF_CORNERS) --spef nominal --run-sdc $(HANDOFF_RESULTS)/1_2_yosys.sdc \
+	  --corners $(HANDOFF_CORNERS) --spef nominal --modes $(HANDOFF_MODES) \
 	  --annotation $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/annotation_$(corner).txt) \
 	  --saif-scope brx_tb/dut --saif-period-ps 8138
 
@@ -53,12 +60,16 @@ $(HANDOFF_DIR)/brx_chip_nominal.spef: $(HANDOFF_SPEF)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/brx_chip.sdc: build/synth/brx_chip.sdc constraints/scan.sdc
-	mkdir -p $(HANDOFF_DIR)
-	cat $^ > $@
+handoff-sdc: $(HANDOFF_SDC)
+	python3 scripts/handoff_sdc.py --config $(HANDOFF_CONFIG) --check $(HANDOFF_DIR)
 
-# the models are written without the board's driving cell, which would otherwise be counted into every arc
-$(HANDOFF_WORK)/model.sdc: $(HANDOFF_DIR)/brx_chip.sdc
+$(HANDOFF_SDC) &: $(HANDOFF_CONFIG) $(wildcard constraints/*.sdc) scripts/handoff_sdc.py
+	test -n "$(HANDOFF_MODES)"
+	python3 scripts/handoff_sdc.py --config $(HANDOFF_CONFIG) --write $(HANDOFF_DIR)
+
+# the models come from the functional mode, without the board's driving cell, which would
+# otherwise be counted into every arc
+$(HANDOFF_WORK)/model.sdc: $(HANDOFF_DIR)/brx_chip_func.sdc
 	mkdir -p $(HANDOFF_WORK)
 	grep -v '^ *set_driving_cell' $< > $@
 
