@@ -38,8 +38,9 @@ received copy can be verified with ``sha256sum -c manifest.sha256``.
        delay of each clock
    * - ``brx_chip_nominal.spef``
      - parasitics of the routed layout as the flow extracted them
-   * - ``brx_chip.sdc``
-     - functional constraints in one file, with the scan port budgets
+   * - ``brx_chip_func.sdc``, ``brx_chip_shift.sdc``, ``brx_chip_bist.sdc``
+     - constraints of the functional, scan shift and memory BIST modes, one
+       file each, as sign-off times them
    * - ``pinout.rst``
      - every pad in order per side with its port, cell and coordinates
    * - ``brx_chip_workload.saif``
@@ -71,11 +72,20 @@ received copy can be verified with ``sha256sum -c manifest.sha256``.
    * - ``manifest.sha256``
      - sums of the files above
 
+Each mode's SDC holds the files that the sign-off configuration lists for
+that mode, in the same order, with every file they source inlined. The
+functional mode holds ``test_mode``, ``scan_en`` and ``bist_en`` low by case
+analysis. The shift mode holds ``test_mode`` and ``scan_en`` high and runs
+the three input clocks at 50 ns. The BIST mode holds ``bist_en`` high on the
+functional clocks. Every mode ends with the scan port budgets. The routed
+netlist timed with a mode's SDC therefore has exactly the paths and
+exceptions that sign-off times in that mode.
+
 Each timing model is written in a session that holds only the libraries of
-its corner, from the functional constraints without the board's driving
-cell, with propagated clocks and the extracted parasitics. The board's
-driver is therefore left to the user of the model, and the clock-to-output
-of one corner never stands in another corner's view. The model keeps no
+its corner, from ``brx_chip_func.sdc`` without the board's driving cell,
+with propagated clocks and the extracted parasitics. The board's driver is
+therefore left to the user of the model, and the clock-to-output of one
+corner never stands in another corner's view. The model keeps no
 path exception that is given with ``-through`` or ``-to``. The MAC bus
 multicycle and the bounds on the clock crossings are among them, so the
 model is more pessimistic than the chip on those paths.
@@ -327,20 +337,26 @@ pins. OpenROAD's ``read_saif`` annotated only the 62 ports from it when it
 was tried on these views; a power tool that maps nets by name reads all of
 them.
 
+``scripts/handoff_sdc.py`` writes the SDC files (``make handoff-sdc`` writes
+and checks them alone). Its check fails when a mode of the sign-off
+configuration has no SDC, when an SDC differs from its mode's files, and on an
+SDC of no mode. It was seen to fail on a stale ``brx_chip.sdc``, an edited
+functional file, an added mode and a missing constraint file.
+
 ``scripts/check_handoff.py`` runs at the end of ``make handoff``. It fails on
 a missing or empty view, on a LEF pin that is missing, extra or off its pad's
 side, on a pinout entry without a pin shape at its bond pad, on a Liberty file
 that lacks a port, has another direction or was characterized at another
 corner, on a driver without parasitics in a timing session, on a netlist port
-that is missing or an instance that shares its name with a net, on constraints
-other than those that the layout was built with, on a GDS whose top cell or
-size is wrong, on a workload SAIF with a line that it cannot read, a net whose
-times do not add up to the run, ``clk_core`` toggling less than its period
+that is missing or an instance that shares its name with a net, on a GDS
+whose top cell or size is wrong, on a workload SAIF with a line that it
+cannot read, a net whose times do not add up to the run, ``clk_core`` toggling less than its period
 gives, or more than 5% of the netlist's nets without activity, on a drop or
 current report without its pass line, on a BIST log without ``DONE`` alone in
 ``BIST_STATUS`` and the bench's pass, and on a manifest entry whose sum
 differs. It was seen to fail on a SAIF cut short, with a wrong ``clk_core``
 count and with a foreign line, and on a drop report with a failure line, a
-BIST log without the bench's pass and a missing current report. On the views
-of the layout of signoff11 it passes. The reports need sign-off's ``ir`` folder
+BIST log without the bench's pass and a missing current report. It passed on
+the views of the layout of signoff11, which held a single functional SDC.
+Views with one SDC per mode have not been written from a layout yet. The reports need sign-off's ``ir`` folder
 of the same layout, so ``make handoff`` runs after the sign-off.
