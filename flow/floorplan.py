@@ -370,10 +370,10 @@ def build(args):
                 break
             grown = False
             if free["channel"] < needs["channel"]:
-                channel += ROW_HEIGHT * 2
+                channel += ROW_HEIGHT
                 grown = True
             if free["north"] < needs["north"]:
-                north_band += ROW_HEIGHT * 2
+                north_band += ROW_HEIGHT
                 grown = True
             if not grown:
                 break
