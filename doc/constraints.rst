@@ -189,12 +189,13 @@ netlist, which keeps the RTL's register names.
      - bound
      - one signal from another domain or an asynchronous pin (Gray pointers
        of the sample FIFO, the FIFO overflow toggle, the ring's request and
-       acknowledge toggles, the datapath reset seen by the ring and the MAC
-       side, the BIST request)
+       acknowledge toggles, the soft reset bits, the datapath reset seen by
+       the ring, the BIST request)
    * - to the clear pins of both stages of every ``brx_reset_sync``
      - bound
-     - soft resets and the resets of other domains clear the synchronizer
-       asynchronously; its two stages retime the release
+     - the pin, the resets of other domains and the core flops that carry
+       the soft resets and the BIST hold clear the synchronizer; its two
+       stages retime the release
    * - from the sample FIFO words (``u_smp_if.g_entry[*].entry_word``) to ``clk_core``
      - bound
      - a word is read only after its write pointer has passed the

@@ -216,9 +216,11 @@ it drops such a transfer, leaves the shift register as it was, and sets
 Reset lengths
 -------------
 
-Every reset asserts asynchronously. The lengths below let every
-synchronizer that must see a reset as a level see it on two edges of its
-slowest clock, and they cover the FIFO and ring handshakes.
+``rst_n`` asserts asynchronously. The soft resets and the BIST request
+enter the core domain through synchronizers and assert within six core
+cycles. The lengths below let every synchronizer that must see a reset as a
+level see it on two edges of its slowest clock, and they cover the FIFO and
+ring handshakes.
 
 .. list-table::
    :header-rows: 1

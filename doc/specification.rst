@@ -271,7 +271,12 @@ nothing is captured while either is asserted.
 The soft resets ``RING_CTRL.CORE_RST`` and ``RING_CTRL.SMP_RST`` are bits of
 the ring's own ``clk_cfg`` stage. They are cleared only by ``rst_n`` and
 released by a later ring frame, so a soft reset lasts at least one frame and
-never clears itself. While the ring side sees the core datapath in reset
+never clears itself. Each enters the core domain through ``brx_sync``, and
+the core resets that they and the BIST hold assert are cleared from core
+flops, so they assert a fixed time after a core edge. Logic that the core
+datapath reset does not clear reads the datapath only while a core flop
+shows it running, and that flop falls one core edge before the reset
+asserts. While the ring side sees the core datapath in reset
 (through ``brx_sync``) it drops a transfer into the core and sets
 ``RING_STATUS.DROPPED``.
 

@@ -4,6 +4,7 @@ module brx_cfg_regs #(
   input  logic        clk,
   input  logic        rst_hard_n,
   input  logic        rst_dp_n,
+  input  logic        datapath_running,
 
   input  logic        request_toggle,
   input  logic        command_write,
@@ -63,12 +64,12 @@ module brx_cfg_regs #(
   logic        ps_pending;
   logic        ps_done;
   logic        ps_abandon;
-  logic        datapath_ready;
   logic [11:0] status;
   logic [11:0] status_set;
   logic [15:0] samples_high_hold;
   logic        samples_high_held;
   logic [15:0] read_data;
+  logic        datapath_register;
   logic [3:0]  order_written;
 
   brx_sync u_request_sync (
@@ -84,19 +85,19 @@ module brx_cfg_regs #(
   assign ps_start       = new_request && (command_address == PsDataAddress);
   assign register_write = new_request && command_write && (command_address != PsDataAddress);
   assign register_read  = new_request && !command_write && (command_address != PsDataAddress);
-  assign ps_done        = ps_pending && datapath_ready && ring_ps_ack;
-  assign ps_abandon     = ps_pending && !datapath_ready;
 
-  // the preamble store behind ring_ps_* is in the datapath reset, so a waiting access ends unserved
-  always_ff @(posedge clk or negedge rst_dp_n) begin
-    if (!rst_dp_n) begin
-      datapath_ready <= 1'b0;
-    end else begin
-      datapath_ready <= 1'b1;
-    end
-  end
+  // the preamble store behind ring_ps_* is in the datapath reset, so a waiting access ends unserved.
+  // datapath_running falls on the core edge before rst_dp_n asserts, which keeps the owner's
+  // acknowledge out of the decision while the reset clears it.
+  assign ps_done        = ps_pending && datapath_running && ring_ps_ack;
+  assign ps_abandon     = ps_pending && !datapath_running;
 
   // read multiplexer
+  // registers in the datapath reset read as 0 from the edge before it asserts
+  assign datapath_register = (command_address == StatusAddress) || (command_address == SamplesLowAddress) ||
+                             (command_address == SamplesHighAddress) || (command_address == SolveCycles0Address) ||
+                             (command_address == SolveCycles1Address);
+
   always_comb begin
     case (command_address)
       IdAddress:           read_data = IdValue;
@@ -112,6 +113,9 @@ module brx_cfg_regs #(
       PsAddrAddress:       read_data = {8'h00, ring_ps_addr};
       default:             read_data = '0;
     endcase
+    if (datapath_register && !datapath_running) begin
+      read_data = '0;
+    end
   end
 
   // handshake and preamble store access
@@ -145,7 +149,7 @@ module brx_cfg_regs #(
     end
   end
 
-  assign ring_ps_req = ps_pending && datapath_ready;
+  assign ring_ps_req = ps_pending && datapath_running;
 
   // configuration registers
   assign order_written = ((command_data[3:0] >= 4'd1) && (command_data[3:0] <= MaxOrder)) ? command_data[3:0] : MaxOrder;

@@ -15,6 +15,7 @@ module brx_cfg_ring #(
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_dp_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic        datapath_running,
 
   output logic [3:0]  ctrl_order,
   output logic [2:0]  ctrl_avg_shift,
@@ -71,6 +72,7 @@ module brx_cfg_ring #(
     .clk                (clk),
     .rst_hard_n         (rst_hard_n),
     .rst_dp_n           (rst_dp_n),
+    .datapath_running   (datapath_running),
     .request_toggle     (request_toggle),
     .command_write      (command_write),
     .command_address    (command_address),

@@ -1,10 +1,8 @@
 module brx_out_queue (
   input  logic        clk,
   input  logic        rst_hard_n,
-  // the datapath reset is also sampled as data, through a synchronizer, to send abort beats
-  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_dp_n,
-  /* verilator lint_on SYNCASYNCNET */
+  input  logic        datapath_running,
 
   input  logic        oq_push,
   input  logic        oq_chan,
@@ -48,7 +46,6 @@ module brx_out_queue (
   logic        load;
   logic        issue;
   logic        read_in_flight;
-  logic        datapath_running;
   logic        datapath_in_reset;
   logic [1:0]  open_burst;
   logic [1:0]  abort_pending;
@@ -123,14 +120,7 @@ module brx_out_queue (
     end
   end
 
-  // datapath reset as the MAC side sees it
-  brx_sync u_datapath_sync (
-    .clk   (clk),
-    .rst_n (rst_hard_n),
-    .d     (rst_dp_n),
-    .q     (datapath_running)
-  );
-
+  // datapath_running falls on the core edge before rst_dp_n asserts, so no beat is taken from a read that the reset cuts
   assign datapath_in_reset = !datapath_running;
 
   // beat selection
@@ -147,7 +137,7 @@ module brx_out_queue (
     beat_abort = 1'b0;
     beat_i     = oq_rd_data[15:8];
     beat_q     = oq_rd_data[7:0];
-    if (read_in_flight) begin
+    if (read_in_flight && datapath_running) begin
       beat_chan = entry_chan;
       if (entry_abort) begin
         beat_valid = open_burst[entry_chan];

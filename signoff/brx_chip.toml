@@ -126,15 +126,21 @@ reason = "test pins, held by the tester for the whole of a mode"
 
 # soft resets from the ring's own stage
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core.u_cfg_ring.u_link.ring_ctrl"]
-reason = "soft resets of the core datapath and the sample side, asserted asynchronously into the reset synchronizers of those domains"
+reason = "the RING_CTRL bits enter the core domain through brx_sync, and only core flops after it clear the core reset synchronizers"
 
-# the core datapath reset as the other domains see it
+# the core's reset requests as the sample domain sees them
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_mbist.dp_hold", "u_core.u_resets.u_datapath.second_stage"]
-reason = "the datapath reset clears the sample side's reset synchronizer, and the ring samples it through brx_sync to drop transfers"
+from = ["u_core.u_resets.datapath_stop", "u_core.u_resets.u_smp_request_sync.q"]
+reason = "the core flops that carry the soft resets and the BIST hold clear the sample side's reset synchronizer, whose two stages retime the release"
+
+# the core datapath reset as the ring sees it
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_resets.u_datapath.second_stage"]
+reason = "the ring samples the datapath reset through brx_sync to drop transfers"
 
 # sample FIFO
 [[crossing]]

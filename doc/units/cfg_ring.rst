@@ -126,9 +126,14 @@ description to hold, the owner of the preamble store must answer
 ``ring_ps_req`` within 64 core cycles.
 
 A preamble store access that is waiting when the core datapath reset
-asserts is ended without being served. A read then answers 0, a write is
-lost, and ``PS_ADDR`` does not advance. ``ring_ps_req`` is low while the
-datapath is in reset.
+asserts is ended without being served. The register file decides this on
+``datapath_running`` from ``brx_resets``, which falls on the core edge before
+``rst_dp_n`` asserts, so the owner's acknowledge is never read while the
+reset clears it. A read then answers 0 and ``PS_ADDR`` does not advance. A
+write is lost, unless the store had already taken it at that address before
+the acknowledge. ``ring_ps_req`` is low while the datapath is in reset.
+``STATUS``, ``SAMPLES_LO``, ``SAMPLES_HI``, ``SOLVE_CYCLES0`` and
+``SOLVE_CYCLES1`` read 0 from the same edge.
 
 Registers
 ---------
@@ -182,8 +187,8 @@ a choice.
 Minimum reset lengths
 ---------------------
 
-Every reset asserts asynchronously, so each flop clears as soon as its
-reset goes low. The lengths below make sure that every synchronizer that
+``rst_n`` asserts asynchronously, and the soft resets assert a few core
+cycles after their ``RING_CTRL`` bit is written. The lengths below make sure that every synchronizer that
 must see a reset as a level sees it on at least two edges of its clock.
 The slowest of these is the link's view of the datapath reset on
 ``clk_cfg``.
@@ -202,12 +207,10 @@ The slowest of these is the link's view of the datapath reset on
    * - ``RING_CTRL.CORE_RST``
      - one frame and the 12-cycle gap (4.4 us), the shortest the ring can
        make
-     - two ``clk_cfg`` edges for ``CORE_IN_RESET``, two core edges for the
-       MAC side's view of ``rst_dp_n``
+     - two ``clk_cfg`` edges for ``CORE_IN_RESET``
    * - ``RING_CTRL.SMP_RST``
      - the same, 4.4 us
-     - two ``clk_smp`` edges for the sample reset synchronizer and two core
-       edges for the FIFO read side
+     - two ``clk_smp`` edges for the sample reset synchronizer
    * - ring handshake
      - 4 core cycles, the preamble store wait and 4 ``clk_cfg`` edges
      - must end within the 12-cycle gap between frames

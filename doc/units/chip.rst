@@ -58,10 +58,19 @@ Resets
 ------
 
 ``brx_resets`` (instance ``u_resets``) makes every reset of the core from the
-``rst_n`` pin, the soft reset bits of the ring and the BIST hold. Each output
-comes from a ``brx_reset_sync``, whose two flops are cleared asynchronously
-by its input and released on the second rising edge of its clock after the
-input rises.
+``rst_n`` pin, the soft reset bits of the ring and the BIST hold. Each reset
+output comes from a ``brx_reset_sync``, whose two flops are cleared
+asynchronously by its input and released on the second rising edge of its
+clock after the input rises.
+
+The soft reset bits are ``clk_cfg`` flops. Each enters the core domain
+through its own ``brx_sync`` (``u_core_request_sync``, ``u_smp_request_sync``),
+and the core request and ``dp_hold`` are combined in the flop
+``datapath_stop``. The clears of ``u_datapath``, ``u_smp_seen`` and
+``u_fifo_read`` therefore come from core flops only, and ``rst_dp_n``,
+``smp_reset`` and ``rst_fifo_rd_n`` assert a fixed time after a core edge
+rather than at any moment of ``clk_core``. Only ``rst_n`` clears them without
+a clock.
 
 .. list-table::
    :header-rows: 1
@@ -69,54 +78,75 @@ input rises.
    * - Output
      - Clock
      - Asserted by
+     - Asserted
      - Released
    * - ``rst_hard_n``
      - ``clk_core``
      - ``rst_n``
+     - at once
      - 2 core edges after ``rst_n``
    * - ``rst_dp_n``
      - ``clk_core``
      - ``rst_n``, ``soft_core_rst``, ``dp_hold``
-     - 2 core edges after the last of them
+     - 3 core edges after ``soft_core_rst``, 1 after ``dp_hold``
+     - 5 core edges after ``soft_core_rst`` falls, 3 after ``dp_hold``
    * - ``rst_smp_n``
      - ``clk_smp``
      - ``rst_n``, ``soft_smp_rst``, ``soft_core_rst``, ``dp_hold``
-     - 2 sample edges after the last of them
+     - with ``smp_reset`` or ``rst_dp_n``, whichever is first
+     - 2 sample edges after the clear of ``u_fifo_read`` rises
    * - ``smp_reset`` (active high)
      - ``clk_core``
      - ``rst_n``, ``soft_smp_rst``
-     - 2 core edges after the last of them
+     - 2 core edges after ``soft_smp_rst``
+     - 4 core edges after ``soft_smp_rst`` falls
    * - ``rst_fifo_rd_n``
      - ``clk_core``
      - ``rst_n``, ``soft_smp_rst``, ``soft_core_rst``, ``dp_hold``
-     - 2 core edges after the last of them
+     - with ``smp_reset`` or ``rst_dp_n``, whichever is first
+     - 2 core edges after the later of the two requests falls
    * - ``rst_cfg_n``
      - ``clk_cfg``
      - ``rst_n``
+     - at once
      - 2 ring edges after ``rst_n``
 
-Every assertion acts at once, without a clock. Both ends of the sample FIFO
-are therefore in reset whenever either the datapath or the sample side is,
-and the FIFO's read side is released on the same core edge as the later of
-``rst_dp_n`` and ``smp_reset``.
+The edge counts for the soft resets hold where the bit changes well clear of
+a core edge. The ``brx_sync`` can take one more edge where it does not.
 
-``rst_smp_n`` is cleared by the sources of the datapath reset rather than by
+``smp_reset`` is also driven high by the synchronized sample request itself,
+so the datapath units that read it as data see it rise on a core edge. The
+FIFO's read side is released within one core cycle of the later of
+``rst_dp_n`` and ``smp_reset``, and both ends of the sample FIFO are in reset
+whenever either the datapath or the sample side is.
+
+``datapath_running`` is a core flop on ``rst_hard_n``. It falls on the core
+edge at which ``datapath_stop`` rises, one edge before any flop on
+``rst_dp_n`` has been cleared, and rises on the edge that releases
+``rst_dp_n``. The out queue takes a beat and the ring registers serve or
+abandon a ``PS_DATA`` access only on that signal, so no flop on
+``rst_hard_n`` loads a value that the datapath reset is clearing.
+
+``rst_smp_n`` shares the clear of ``u_fifo_read`` rather than taking
 ``rst_dp_n`` itself, so that its clear never follows the release of the
 datapath synchronizer. It is still low whenever ``rst_dp_n`` is low, because
-two sample edges (at least one ``clk_smp`` period of 48.8 ns) end later than
-two core edges (at most 16.3 ns). This holds in every functional mode, since
-``clk_smp`` is the slower clock, and in test mode both outputs are the pin.
+both clears fall together and two sample edges (at least one ``clk_smp``
+period of 48.8 ns) end later than two core edges (at most 16.3 ns). This
+holds in every functional mode, since ``clk_smp`` is the slower clock, and in
+test mode both outputs are the pin.
 
 In test mode every output is the ``rst_n`` pin, and every synchronizer is
-cleared by the pin alone. The soft reset bits and ``dp_hold`` are scan flops,
-so they cannot reset anything during shift, and the synchronizers keep their
-state when test mode ends.
+cleared by the pin alone. The soft reset bits, ``dp_hold`` and the request
+flops are scan flops, so they cannot reset anything during shift. The
+request flops follow the soft bits in test mode too, so the soft bits must
+be clear for three core cycles before test mode ends.
 
-The unit testbench checks each output's assertion without a clock and its
-release after the stated number of edges, for the pin reset, each soft
-reset alone, both soft resets together, the BIST hold, a pin reset during a
-soft reset, and test mode. It also checks that ``rst_smp_n`` is never
-released before ``rst_dp_n``.
+The unit testbench checks the pin reset's assertion without a clock, and
+each soft reset's and the BIST hold's assertion and release after the stated
+number of edges. It covers each soft reset alone, both soft resets together,
+the BIST hold, a pin reset during a soft reset, and test mode. It also
+checks that ``rst_smp_n`` is never released before ``rst_dp_n`` and that
+``datapath_running`` is never high while ``rst_dp_n`` is low.
 
 Core wiring
 -----------

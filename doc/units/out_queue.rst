@@ -170,13 +170,17 @@ beat with ``mac_eob`` clears it, so a one-symbol burst leaves it clear.
    * - ``rst_dp_n``
      - queue pointers, the read in flight, ``queue_full``
 
-The MAC side sees ``rst_dp_n`` through ``brx_sync``. While it sees the
-reset, every channel whose burst is open gets an abort beat marked as
-waiting. The beats go out in the next beat slots, and each clears its
-channel's flag and its waiting mark. A waiting mark outlives the reset, so
-a reset of two core cycles still closes both channels. A read that is in
-flight when the reset asserts is dropped, while a beat already in the bus
-registers still reaches the MAC.
+The MAC side sees the datapath reset as ``datapath_running`` from
+``brx_resets``, a core flop that falls on the core edge before ``rst_dp_n``
+asserts and rises on the edge that releases it. A beat is taken from a read
+only while it is high, so the bus registers and the open-burst flags never
+load a value that the reset is clearing. While it is low, every channel
+whose burst is open gets an abort beat marked as waiting. The beats go out
+in the next beat slots, and each clears its channel's flag and its waiting
+mark. A waiting mark outlives the reset, so a reset of two core cycles
+still closes both channels. A read that is in flight when the reset asserts
+is dropped, while a beat already in the bus registers still reaches the
+MAC.
 
 A push that finds the queue full is not written, and ``queue_full`` pulses
 in the next cycle. Pushes are taken in any cycle, including the first cycle

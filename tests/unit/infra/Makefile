@@ -33,7 +33,7 @@ LINT := verilator --lint-only -Wall --timescale 1ns/1ps -DFUNCTIONAL $(BENCH)/ki
 lint: | $(BUILD)
 	$(LINT) --top-module brx_sync $(RTL)/brx_sync.sv
 	$(LINT) --top-module brx_reset_sync $(RTL)/brx_reset_sync.sv $(addprefix -v ,$(CELL_MODELS))
-	$(LINT) --top-module brx_resets $(RTL)/brx_resets.sv $(RTL)/brx_reset_sync.sv $(addprefix -v ,$(CELL_MODELS))
+	$(LINT) --top-module brx_resets $(RTL)/brx_resets.sv $(RTL)/brx_reset_sync.sv $(RTL)/brx_sync.sv $(addprefix -v ,$(CELL_MODELS))
 	$(LINT) --top-module brx_clock_gate $(RTL)/brx_clock_gate.sv $(addprefix -v ,$(CELL_MODELS))
 	$(LINT) --top-module brx_mbist $(RTL)/brx_mbist.sv $(RTL)/brx_sync.sv
 	for wrapper in $(WRAPPERS); do \
@@ -49,7 +49,7 @@ $(BUILD)/wrappers.f: FORCE | $(BUILD)
 
 $(BUILD)/resets.f: FORCE | $(BUILD)
 	printf '%s\n' +define+FUNCTIONAL --timescale 1ns/1ps $(addprefix -v ,$(CELL_MODELS)) \
-	  $(RTL)/brx_reset_sync.sv $(RTL)/brx_resets.sv $(BENCH)/tb_resets.sv > $@
+	  $(RTL)/brx_sync.sv $(RTL)/brx_reset_sync.sv $(RTL)/brx_resets.sv $(BENCH)/tb_resets.sv > $@
 
 $(BUILD)/mbist.f: FORCE | $(BUILD)
 	printf '%s\n' +define+FUNCTIONAL $(addprefix -v ,$(SRAM_MODELS)) $(RTL)/brx_sync.sv \

@@ -13,6 +13,7 @@ module tb_resets;
   logic rst_smp_n;
   logic rst_fifo_rd_n;
   logic smp_reset;
+  logic datapath_running;
   logic rst_cfg_n;
 
   int errors = 0;
@@ -36,20 +37,21 @@ module tb_resets;
   always @(posedge clk_cfg) cfg_edges++;
 
   brx_resets u_resets (
-    .rst_n         (rst_n),
-    .clk_core      (clk_core),
-    .clk_smp       (clk_smp),
-    .clk_cfg       (clk_cfg),
-    .test_mode     (test_mode),
-    .soft_core_rst (soft_core_rst),
-    .soft_smp_rst  (soft_smp_rst),
-    .dp_hold       (dp_hold),
-    .rst_hard_n    (rst_hard_n),
-    .rst_dp_n      (rst_dp_n),
-    .rst_smp_n     (rst_smp_n),
-    .rst_fifo_rd_n (rst_fifo_rd_n),
-    .smp_reset     (smp_reset),
-    .rst_cfg_n     (rst_cfg_n)
+    .rst_n            (rst_n),
+    .clk_core         (clk_core),
+    .clk_smp          (clk_smp),
+    .clk_cfg          (clk_cfg),
+    .test_mode        (test_mode),
+    .soft_core_rst    (soft_core_rst),
+    .soft_smp_rst     (soft_smp_rst),
+    .dp_hold          (dp_hold),
+    .rst_hard_n       (rst_hard_n),
+    .rst_dp_n         (rst_dp_n),
+    .rst_smp_n        (rst_smp_n),
+    .rst_fifo_rd_n    (rst_fifo_rd_n),
+    .smp_reset        (smp_reset),
+    .datapath_running (datapath_running),
+    .rst_cfg_n        (rst_cfg_n)
   );
 
   // outputs in the order hard, datapath, sample, fifo read, smp_reset, ring
@@ -66,7 +68,7 @@ module tb_resets;
 
   task automatic expect_edges(input string what, input int seen, input int wanted);
     if (seen != wanted) begin
-      $error("%s released after %0d edges, expected %0d", what, seen, wanted);
+      $error("%s after %0d edges, expected %0d", what, seen, wanted);
       errors++;
     end
   endtask
@@ -78,6 +80,14 @@ module tb_resets;
       errors++;
     end
   endtask
+
+  // logic outside the datapath reset must never see it running while it is in reset
+  always @(negedge clk_core) begin
+    if (datapath_running && !rst_dp_n) begin
+      $error("datapath_running high while rst_dp_n is low");
+      errors++;
+    end
+  end
 
   // release of the pin reset, every output after its own clock's second edge
   task automatic release_pin();
@@ -129,66 +139,82 @@ module tb_resets;
     #50;
     release_pin();
 
-    // soft core reset asserts at once and holds the sample side with it
+    // soft core reset asserts on the third core edge and holds the sample side with it
     #13;
+    core_start = core_edges;
     soft_core_rst <= 1'b1;
+    wait (rst_dp_n === 1'b0);
+    expect_edges("rst_dp_n asserted by soft core reset", core_edges - core_start, 3);
     #1;
     expect_outputs(6'b100001, "soft core reset");
     #300;
     core_start = core_edges;
-    smp_start = smp_edges;
     soft_core_rst <= 1'b0;
     fork
       begin
         wait (rst_dp_n === 1'b1);
-        expect_edges("rst_dp_n after soft core reset", core_edges - core_start, 2);
+        expect_edges("rst_dp_n released after soft core reset", core_edges - core_start, 5);
       end
       begin
+        wait (u_resets.fifo_clear_n === 1'b1);
+        smp_start = smp_edges;
         wait (rst_smp_n === 1'b1);
-        expect_edges("rst_smp_n after soft core reset", smp_edges - smp_start, 2);
+        expect_edges("rst_smp_n released after soft core reset", smp_edges - smp_start, 2);
         expect_datapath_first();
       end
       begin
         wait (rst_fifo_rd_n === 1'b1);
-        expect_edges("rst_fifo_rd_n after soft core reset", core_edges - core_start, 2);
+        expect_edges("rst_fifo_rd_n released after soft core reset", core_edges - core_start, 5);
       end
     join
     #1;
     expect_outputs(6'b111101, "after soft core reset");
 
-    // bist hold acts as the soft core reset does
+    // bist hold acts as the soft core reset does, one core edge after it is set
     @(posedge clk_core);
+    #1;
+    core_start = core_edges;
     dp_hold <= 1'b1;
+    wait (rst_dp_n === 1'b0);
+    expect_edges("rst_dp_n asserted by bist hold", core_edges - core_start, 1);
     #1;
     expect_outputs(6'b100001, "bist hold");
     #400;
     @(posedge clk_core);
+    #1;
+    core_start = core_edges;
     dp_hold <= 1'b0;
+    wait (rst_dp_n === 1'b1);
+    expect_edges("rst_dp_n released after bist hold", core_edges - core_start, 3);
     wait (rst_smp_n === 1'b1 && rst_fifo_rd_n === 1'b1);
     #1;
     expect_outputs(6'b111101, "after bist hold");
 
-    // soft sample reset resets both ends of the fifo and leaves the datapath running
+    // soft sample reset resets both ends of the fifo on the second core edge and leaves the datapath running
     #17;
+    core_start = core_edges;
     soft_smp_rst <= 1'b1;
+    wait (smp_reset === 1'b1);
+    expect_edges("smp_reset asserted by soft sample reset", core_edges - core_start, 2);
     #1;
     expect_outputs(6'b110011, "soft sample reset");
     #300;
     core_start = core_edges;
-    smp_start = smp_edges;
     soft_smp_rst <= 1'b0;
     fork
       begin
         wait (smp_reset === 1'b0);
-        expect_edges("smp_reset after soft sample reset", core_edges - core_start, 2);
+        expect_edges("smp_reset released after soft sample reset", core_edges - core_start, 4);
       end
       begin
         wait (rst_fifo_rd_n === 1'b1);
-        expect_edges("rst_fifo_rd_n after soft sample reset", core_edges - core_start, 2);
+        expect_edges("rst_fifo_rd_n released after soft sample reset", core_edges - core_start, 4);
       end
       begin
+        wait (u_resets.fifo_clear_n === 1'b1);
+        smp_start = smp_edges;
         wait (rst_smp_n === 1'b1);
-        expect_edges("rst_smp_n after soft sample reset", smp_edges - smp_start, 2);
+        expect_edges("rst_smp_n released after soft sample reset", smp_edges - smp_start, 2);
       end
     join
     #1;
@@ -197,6 +223,7 @@ module tb_resets;
     // both soft resets together, released one after the other
     soft_core_rst <= 1'b1;
     soft_smp_rst <= 1'b1;
+    wait (rst_dp_n === 1'b0);
     #1;
     expect_outputs(6'b100011, "both soft resets");
     #300;
@@ -239,10 +266,11 @@ module tb_resets;
     expect_outputs(6'b111101, "test mode, clocks running");
 
     // the synchronizers kept running in test mode, so leaving it releases nothing late
-    test_mode <= 1'b0;
     soft_core_rst <= 1'b0;
     soft_smp_rst <= 1'b0;
     dp_hold <= 1'b0;
+    #100;
+    test_mode <= 1'b0;
     #1;
     expect_outputs(6'b111101, "leaving test mode");
     #400;

@@ -25,7 +25,7 @@ $(BUILD)/smp_if.f: FORCE | $(BUILD)
 	printf '%s\n' +define+FUNCTIONAL $(addprefix -v ,$(CELL_MODELS)) $(SMP_IF_RTL) $(BENCH)/tb_smp_if.sv > $@
 
 $(BUILD)/cfg_ring.f: FORCE | $(BUILD)
-	printf '%s\n' +define+FUNCTIONAL $(addprefix -v ,$(CELL_MODELS)) $(CFG_RING_RTL) $(RTL)/brx_reset_sync.sv $(BENCH)/tb_cfg_ring.sv > $@
+	printf '%s\n' +define+FUNCTIONAL $(addprefix -v ,$(CELL_MODELS)) $(CFG_RING_RTL) $(RTL)/brx_reset_sync.sv $(RTL)/brx_resets.sv $(BENCH)/tb_cfg_ring.sv > $@
 
 $(BUILD)/out_queue.f: FORCE | $(BUILD)
 	printf '%s\n' $(OUT_QUEUE_RTL) $(BENCH)/tb_out_queue.sv > $@

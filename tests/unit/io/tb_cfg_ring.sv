@@ -13,6 +13,7 @@ module tb_cfg_ring #(
   logic        rst_cfg_n;
   logic        rst_hard_n;
   logic        rst_dp_n;
+  logic        datapath_running;
   logic        dp_hold = 1'b0;
   logic        cfg_in = 1'b0;
   logic        cfg_frame = 1'b0;
@@ -49,20 +50,22 @@ module tb_cfg_ring #(
   // resets as the reset controller makes them
   assign rst_cfg_n = rst_n;
 
-  brx_reset_sync u_hard_reset (
-    .clk        (clk),
-    .rst_in_n   (rst_n),
-    .test_mode  (1'b0),
-    .test_rst_n (1'b0),
-    .rst_out_n  (rst_hard_n)
-  );
-
-  brx_reset_sync u_datapath_reset (
-    .clk        (clk),
-    .rst_in_n   (rst_n && !soft_core_rst && !dp_hold),
-    .test_mode  (1'b0),
-    .test_rst_n (1'b0),
-    .rst_out_n  (rst_dp_n)
+  brx_resets u_resets (
+    .rst_n            (rst_n),
+    .clk_core         (clk),
+    .clk_smp          (clk),
+    .clk_cfg          (clk_cfg),
+    .test_mode        (1'b0),
+    .soft_core_rst    (soft_core_rst),
+    .soft_smp_rst     (soft_smp_rst),
+    .dp_hold          (dp_hold),
+    .rst_hard_n       (rst_hard_n),
+    .rst_dp_n         (rst_dp_n),
+    .rst_smp_n        (),
+    .rst_fifo_rd_n    (),
+    .smp_reset        (),
+    .datapath_running (datapath_running),
+    .rst_cfg_n        ()
   );
 
   int errors = 0;

@@ -7,6 +7,7 @@ module tb_out_queue;
   logic        clk = 1'b0;
   logic        rst_hard_n = 1'b0;
   logic        rst_dp_n = 1'b0;
+  logic        datapath_running = 1'b0;
   logic        oq_push = 1'b0;
   logic        oq_chan = 1'b0;
   logic        oq_sob = 1'b0;
@@ -333,10 +334,12 @@ module tb_out_queue;
     pulses_before = abort_pulses;
     reset_aborts_allowed = 1'b1;
     @(negedge clk);
+    datapath_running = 1'b0;
     rst_dp_n = 1'b0;
     repeat (cycles) @(posedge clk);
     @(negedge clk);
     rst_dp_n = 1'b1;
+    datapath_running = 1'b1;
     repeat (30) @(posedge clk);
     reset_aborts_allowed = 1'b0;
     expected0.delete();
@@ -377,6 +380,7 @@ module tb_out_queue;
     @(negedge clk);
     rst_hard_n = 1'b1;
     rst_dp_n = 1'b1;
+    datapath_running = 1'b1;
 
     // mixed traffic of both channels
     traffic(600, 10, 1'b0);
