@@ -220,9 +220,11 @@ sets ``RING_STATUS.DROPPED``.
 Reset lengths
 -------------
 
-Every reset asserts asynchronously. The lengths below let every
-synchronizer that must see a reset as a level see it on two edges of its
-slowest clock, and they cover the FIFO and ring handshakes.
+``rst_n`` asserts asynchronously. The soft resets and the BIST request
+enter the core domain through synchronizers and assert within six core
+cycles. The lengths below let every synchronizer that must see a reset as a
+level see it on two edges of its slowest clock, and they cover the FIFO and
+ring handshakes.
 
 .. list-table::
    :header-rows: 1
