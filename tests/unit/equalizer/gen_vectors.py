@@ -93,7 +93,7 @@ def main(folder, pred_order):
         preambles[1][k] = symbol
 
     # bursts per channel: (cfg, payload, gap before, abort after n samples, odd tail,
-    # canceller taps, order in force)
+    # canceller taps, order in force, and below a length in samples)
     low = max(1, pred_order - 5)
     plans = [
         [
@@ -116,37 +116,60 @@ def main(folder, pred_order):
         ],
     ]
 
-    # last, both channels open a burst with the longest preamble in one slot, so
+    # next, both channels open a burst with the longest preamble in one slot, so
     # that one waits for the other's setup: the largest lag
     final = (make_cfg(2, 128), 160, 400, None, 0, "carrier", pred_order)
 
+    # then, alike on both channels, a long burst opened in one slot, a short one
+    # 205 samples after its end and a third 205 samples after that. The lagging
+    # channel opens the third while the first is still equalized. The short
+    # burst sends nothing (preamble 128) or one to three symbols (preamble 8).
+    # These draw from a seed of their own, so the vectors before them stay as
+    # they were.
+    sequence_rng = random.Random(2025)
+    long_cfg = make_cfg(2, 128)
+    short_cfg = make_cfg(2, 8)
+    sequences = []
+    for short_length, cfg in ((1, long_cfg), (4, long_cfg), (18, short_cfg), (22, short_cfg)):
+        sequences.append([
+            (long_cfg, 300, 600, None, 0, "small", pred_order, None),
+            (cfg, 3, 203, None, 0, "small", pred_order, short_length),
+            (long_cfg, 100, 203, None, 0, "small", pred_order, None),
+        ])
+
+    stages = [[[plan + (None,) for plan in plans[chan]] for chan in range(2)], [[final + (None,)]] * 2]
+    stages += [[sequence] * 2 for sequence in sequences]
     streams = [[], []]
     expected = [[], []]
-    for stage in range(2):
-        if stage == 1:
+    for stage, bursts in enumerate(stages):
+        if stage > 0:
             length = max(len(streams[0]), len(streams[1]))
             for chan in range(2):
                 streams[chan].extend([(OP_IDLE, 0, 0)] * (length - len(streams[chan])))
+        burst_rng = rng if stage < 2 else sequence_rng
         for chan in range(2):
             ops = streams[chan]
-            for cfg, payload, gap, abort_after, tail, kind, order in (plans[chan] if stage == 0 else [final]):
+            for cfg, payload, gap, abort_after, tail, kind, order, kept in bursts[chan]:
                 settings = equalizer.decode_cfg(cfg)
                 ops.extend([(OP_IDLE, 0, 0)] * gap)
                 ops.append((OP_CFG, 0, cfg))
-                taps = make_taps(rng, kind, pred_order)
+                taps = make_taps(burst_rng, kind, pred_order)
                 for lag, (tap_i, tap_q) in enumerate(taps):
                     ops.append((OP_TAP, lag, ((tap_i & 0xFFFF) << 16) | (tap_q & 0xFFFF)))
                 ops.append((OP_ORDER, 0, order))
                 in_force = [tap if lag < order else (0, 0) for lag, tap in enumerate(taps)]
-                gain = rng.uniform(8, 60) * complex(math.cos(rng.uniform(0, 6.28)), math.sin(rng.uniform(0, 6.28)))
-                echo = 0.1 * complex(math.cos(rng.uniform(0, 6.28)), math.sin(rng.uniform(0, 6.28)))
-                samples = burst_samples(rng, preambles[chan], cfg, payload, gain, echo, 30.0, tail)
+                gain = burst_rng.uniform(8, 60) * complex(math.cos(burst_rng.uniform(0, 6.28)),
+                                                          math.sin(burst_rng.uniform(0, 6.28)))
+                echo = 0.1 * complex(math.cos(burst_rng.uniform(0, 6.28)), math.sin(burst_rng.uniform(0, 6.28)))
+                samples = burst_samples(burst_rng, preambles[chan], cfg, payload, gain, echo, 30.0, tail)
                 if kind not in ("zero", "extreme"):
                     samples = cancel(samples, taps, order)
 
                 # a burst shorter than its preamble has no payload
                 if payload == 0:
                     samples = samples[:2 * (settings["pre_len"] - 3)]
+                if kept is not None:
+                    samples = samples[:kept]
                 if abort_after is not None:
                     samples = samples[:abort_after]
                 for index, sample in enumerate(samples):
