@@ -22,8 +22,10 @@ test:
 	$(MAKE) --no-print-directory ci-checks
 	$(MAKE) --no-print-directory unit
 
+# sign-off takes twelve bench runs at most, so the queue run goes on its own
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff_ci_bench
+	$(MAKE) --no-print-directory bench-sim-queue
 
 # the flow through global placement and its checks, on a fresh synthesis
 ci-flow: synth

@@ -3,7 +3,7 @@ include tools/tools.mk
 PYTHON ?= python3
 PRED_ORDER ?= 8
 BENCH_BUILD := build/bench
-BENCH_RUNS := basic qam64 carrier workload throughput solver ring order bist resets long_gap protocol
+BENCH_RUNS := basic qam64 carrier workload throughput solver ring order bist resets long_gap protocol queue
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM := $(KIT)/sg13g2_sram/verilog

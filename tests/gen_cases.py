@@ -1033,6 +1033,52 @@ def run_protocol(case):
     return word
 
 
+def run_queue(case):
+    script = case.script
+    order = case.pred_order
+    long_cfg = eq_cfg(eq.QAM64, 128)
+    short_cfg = eq_cfg(eq.QAM64, 8)
+    word = start(case, long_cfg, long_cfg, ctrl=0x20 + order)
+    ingress(case, word, 0, Tone(0.14, 150.0, 0.0))
+    ingress(case, word, 1, Tone(-0.22, 150.0, 0.9))
+    gap = 2 * (WINDOW_SAMPLES + order + 270)
+    short_gap = 2 * 205
+
+    # a long burst opened on both channels in one pair of words, a short burst
+    # and a third burst, each 205 samples after the previous one's closing word,
+    # which carries the strobe; the lagging channel opens the third while its
+    # first is still equalized
+    for short_samples, short_pre in ((1, 128), (4, 128), (18, 8), (22, 8)):
+        word = (word + gap) & ~1
+        closing = []
+        for chan in (0, 1):
+            first = case.strobed_burst(chan, word - LEAD_WORDS + chan, 300)
+            closing.append(first.start_word + 2 * len(first.waveform))
+            case.stream.strobe(closing[chan], chan)
+        if short_pre != 128:
+            script.write(chip_model.REG_EQ_CFG0, short_cfg, closing[1] + 20)
+            script.write(chip_model.REG_EQ_CFG1, short_cfg)
+        for chan in (0, 1):
+            short = case.burst(chan, closing[chan] + short_gap, 3, cfg=short_cfg if short_pre != 128 else long_cfg)
+            short.waveform = short.waveform[:short_samples]
+            closing[chan] = short.start_word + 2 * short_samples
+            case.stream.strobe(closing[chan], chan)
+        if short_pre != 128:
+            script.write(chip_model.REG_EQ_CFG0, long_cfg, closing[1] + 20)
+            script.write(chip_model.REG_EQ_CFG1, long_cfg)
+        for chan in (0, 1):
+            third = case.burst(chan, closing[chan] + short_gap, 100)
+        word = third.start_word + 2 * len(third.waveform)
+
+        # cleared after each read, so that a read covers its own sequence
+        script.read(chip_model.REG_STATUS, word + chip_model.Chip.DRAIN_WORDS)
+        script.write(chip_model.REG_STATUS, STATUS_CHECKED)
+        word = max(word, script.cursor)
+    case.expect(("solves", 0, 12))
+    case.expect(("solves", 1, 12))
+    return word + 200
+
+
 RUNS = {
     "basic": (run_basic, 11, 0.0, 2.0),
     "qam64": (run_qam64, 12, 7.3, 22.0),
@@ -1046,6 +1092,7 @@ RUNS = {
     "resets": (run_resets, 20, 27.0, 3.5),
     "long_gap": (run_long_gap, 21, 35.6, 14.0),
     "protocol": (run_protocol, 22, 11.7, 8.0),
+    "queue": (run_queue, 23, 38.6, 5.0),
 }
 
 
