@@ -16,9 +16,9 @@ CHECKS_OPTIONS := +define+FUNCTIONAL --timescale 1ns/1ps $(addprefix -v ,$(CHECK
 XPROP_NETLIST ?= build/synth/brx_chip.v
 XPROP_RTL ?= $(sort $(wildcard rtl/*.sv))
 
-.PHONY: checks xprop xprop-rtl xprop-netlist scan-shift
+.PHONY: checks xprop xprop-rtl xprop-netlist scan-shift reset-domains
 
-checks: xprop scan-shift
+checks: xprop scan-shift reset-domains
 
 xprop: xprop-rtl xprop-netlist
 
@@ -52,3 +52,15 @@ scan-shift: $(CHECKS_BUILD)/scan.f $(SCAN_REPORT)
 	$(call sim_netlist,$<,brx_scan_tb,+max_length=$$(python3 scripts/scan_shift.py bound $(CHECKS_BUILD)/scan_expected.txt)) \
 	  > $(CHECKS_BUILD)/scan.log 2>&1; \
 	python3 scripts/scan_shift.py check --expected $(CHECKS_BUILD)/scan_expected.txt --log $(CHECKS_BUILD)/scan.log --status $$?
+
+# the clear of every core-clock reset synchronizer comes from core-clock registers, rst_n
+# and test_mode alone, and every flop that such a reset clears runs on the core clock
+RESET_NETLIST ?= build/synth/brx_chip.v
+RESET_LIBERTY := $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(CHECKS_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+    RM_IHPSG13_1P_256x16_c2_bm_bist,$(CHECKS_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+reset-domains:
+	python3 scripts/check_reset_domains.py --netlist $(RESET_NETLIST) $(addprefix --liberty ,$(RESET_LIBERTY)) \
+	  --core-clock clk_core --clock clk_smp --clock clk_cfg --allow-port rst_n --allow-port test_mode
