@@ -522,8 +522,8 @@ equalized.
 The lag is largest when both channels open a burst of 128 preamble symbols
 in the same cycle: one channel then waits for the other's estimation, preset
 and first symbol before its own. The unit testbench measures this case at
-427 samples between the writer and the oldest read with ``PRED_ORDER`` 8 and
-443 samples with 12.
+428 samples between the writer and the oldest read with ``PRED_ORDER`` 8 and
+444 samples with 12.
 
 A symbol k of an open burst is processed once ``bb_wr_ptrN`` has passed
 s(2k + 3). Addresses are compared modulo 512, which holds while the lag stays
@@ -655,10 +655,17 @@ small and random, those of a strong carrier (a_1 near -0.97), and extreme
 values with a_1 = -32768, at the full order and at orders 1, 2, 3 and
 ``PRED_ORDER`` - 5 and - 1; taps change between bursts of one channel while
 the earlier burst is still equalized, and a few preamble symbols lie beyond
-the outer level so that the level limit acts. The last two bursts open on
+the outer level so that the level limit acts. Two bursts then open on
 both channels in one slot with 128 preamble symbols, the case of the largest
-lag, which the testbench reports. For the aborted burst the entries must be
-a prefix of the model's output followed by the abort entry. The testbench
-also fails on any ``buffer_overrun`` and on a read and a write of one
-address in one cycle. ``make run PRED_ORDER=12`` (after ``make vectors
+lag, which the testbench reports. Four sequences follow, alike on both
+channels: a burst of 128 preamble and 300 payload symbols opened in one
+slot, a short burst 205 samples after its close and a burst of 128 preamble
+and 100 payload symbols 205 samples after that. The short burst has 1 or 4
+samples at a preamble of 128, or 18 or 22 samples at a preamble of 8, so the
+lagging channel opens the third burst while the first is still equalized.
+With two entries a channel the third burst was lost at ``PRED_ORDER`` 8 in
+the first two sequences and at 12 in all four. For the aborted burst the
+entries must be a prefix of the model's output followed by the abort entry.
+The testbench also fails on any ``buffer_overrun`` and on a read and a
+write of one address in one cycle. ``make run PRED_ORDER=12`` (after ``make vectors
 PRED_ORDER=12``) runs it at another order.
