@@ -190,6 +190,34 @@ a stimulus word.
        reset, with no gap samples, whose bursts meet stale taps
      - 78,000
      - R2
+   * - ``queue``
+     - 64-QAM with 128 preamble symbols on both channels, one word apart,
+       four times: a burst of 300 payload symbols, a short burst 205
+       samples after its closing word and a burst of 100 payload symbols
+       205 samples after that, each closing word carrying the strobe; the
+       short burst has 1 or 4 samples, or 18 or 22 samples with a preamble
+       of 8 set in the gaps around it; ``STATUS`` is read and cleared after
+       each sequence
+     - 327,000
+     - burst queue
+
+Sign-off takes twelve bench runs at most, so ``queue`` is not among the
+runs of ``design.json``. ``make ci-bench`` runs it in the simulator after
+sign-off's bench (``make -f tests/cases.mk bench-sim-queue``). With two
+queue entries a channel it failed, since channel 1 opened its third burst
+while its first was still equalized, in the two sequences with a short
+burst of preamble 128:
+
+.. code-block:: text
+
+   BENCH FAIL at 1573.103 us: register 0x04 reads 0x0800, expected 0x0000 under mask 0x0fff
+   BENCH FAIL at 1830.012 us: channel 1 burst 1 has 300 symbols, the model 100
+   BENCH FAIL at 1926.803 us: register 0x04 reads 0x0800, expected 0x0000 under mask 0x0fff
+   BENCH FAIL 17 errors in run queue
+
+It passes with three entries. The sequences with a preamble of 8 need
+``PRED_ORDER`` 12 to lose the burst with two entries, and the equalizer's
+unit testbench covers that order.
 
 Figures
 -------
@@ -275,9 +303,12 @@ payload symbols wrongly:
    * - ``protocol``
      - 540
      - 40
+   * - ``queue``
+     - 3,208
+     - 3
    * - all runs
-     - 4,840
-     - 694
+     - 8,048
+     - 697
 
 A symbol counts as wrong when its I or Q soft decision lies half the level
 spacing or more from the transmitted level (for QPSK, when it is not on the
@@ -508,6 +539,41 @@ measured length to equal the traced one and ``SCAN PASS`` as the bench's
 last verdict. The bench model of ``bondpad_70x70`` is an empty module,
 since the bond pad is a layout view only.
 
+Reset-domain check
+------------------
+
+The soft resets of ``RING_CTRL`` are ``clk_cfg`` flops. Where they clear a
+``clk_core`` reset synchronizer directly, the reset asserts at any point of
+the core cycle, while logic outside that reset reads the synchronizer's
+output as data. A zero-delay simulation cannot show that race, so the
+structure is checked on the synthesized netlist.
+``scripts/check_reset_domains.py`` reads the flat netlist and the kit's
+Liberty views of its cells, pads and memories. It takes as a reset
+synchronizer every flop whose data is tied high and which has an
+asynchronous clear, followed by a flop that takes its output on the same
+clear, and keeps those whose clock pins trace back to ``clk_core`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Fails on
+   * - The asynchronous clear and set of both stages of each such
+       synchronizer are driven, through combinational cells, only from
+       ``clk_core`` registers and the ports ``rst_n`` and ``test_mode``
+     - each register on another clock or on none, each other port and each
+       undriven net, by name
+   * - Every flop whose asynchronous clear or set is driven from such a
+       synchronizer runs on ``clk_core``
+     - each such flop, with its clock
+
+A file that cannot be read or parsed, a hierarchical netlist, a cell
+without a Liberty view and a netlist without a core-clock synchronizer
+fail the check. It ends with ``RESET DOMAINS PASS`` or ``RESET DOMAINS
+FAIL`` and takes about 3 s. The check covers the ``clk_core``
+synchronizers only. ``u_smp`` on ``clk_smp`` takes the FIFO's clear from
+the same sources by design, so that both ends of the FIFO reset together.
+
 Check targets
 -------------
 
@@ -529,6 +595,9 @@ Check targets
    * - ``scan-shift``
      - the chain trace and the scan shift simulation on the placed netlist of
        the flow run ``SCAN_RUN`` (default ``ci``)
+   * - ``reset-domains``
+     - the reset-domain check on ``build/synth/brx_chip.v``
+       (``RESET_NETLIST``)
    * - ``checks``
      - all of the above
 
@@ -623,6 +692,29 @@ on a broken copy of its input, to show that it fails.
      - pass; chain 0 has 4,549 flops and two lockup latches, chain 1 4,548
        flops, and both return the pattern intact; every output known from
        the release on; equivalent (exit 0) with ``scan_en`` held low
+   * - Reset domains
+     - the synthesized netlist of the RTL with the soft resets taken
+       directly from the ring
+     - fails, 4 crossings: the clears of ``u_datapath`` and
+       ``u_fifo_read`` are driven from ``ring_ctrl[0]``, and those of
+       ``u_fifo_read`` and ``u_smp_seen`` from ``ring_ctrl[1]``, both
+       clocked by ``clk_cfg``
+   * - Reset domains
+     - a copy of that netlist in which a ``clk_smp`` flop of the FIFO write
+       side is cleared by the datapath reset
+     - fails, ``u_datapath`` clears ``write_gray[0]``, clocked by
+       ``clk_smp``
+   * - Reset domains
+     - a copy in which ``bist_en`` drives the clear of ``u_smp_seen``
+     - fails, ``port bist_en``
+   * - Reset domains
+     - a netlist path that does not exist, and a netlist cut short
+     - fails, the file cannot be read or parsed
+   * - Reset domains
+     - a synthesis of a copy of the RTL that brings both soft requests
+       through ``brx_sync`` on ``clk_core``
+     - pass, the four ``clk_core`` synchronizers and the 3,121, 48 and 188
+       flops on the datapath, FIFO read and hard resets
 
 Faults planted by sign-off
 --------------------------
