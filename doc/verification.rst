@@ -715,6 +715,12 @@ on a broken copy of its input, to show that it fails.
        through ``brx_sync`` on ``clk_core``
      - pass, the four ``clk_core`` synchronizers and the 3,121, 48 and 188
        flops on the datapath, FIFO read and hard resets
+   * - Reset domains
+     - the synthesized netlist of the RTL after the reset change, whose
+       soft resets and BIST hold reach the synchronizers from ``clk_core``
+       flops
+     - pass, the four ``clk_core`` synchronizers and the 3,120, 48 and 193
+       flops on the datapath, FIFO read and hard resets
 
 Faults planted by sign-off
 --------------------------
