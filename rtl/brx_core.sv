@@ -222,6 +222,7 @@ module brx_core #(
     .clk           (clk_core),
     .rst_n         (rst_dp_n),
     .rst_fifo_rd_n (rst_fifo_rd_n),
+    .smp_reset     (smp_reset),
     .word_valid    (word_valid),
     .word_chan     (word_chan),
     .word_i        (word_i),

@@ -9,6 +9,7 @@ module brx_smp_if (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_fifo_rd_n,
+  input  logic        smp_reset,
   input  logic        test_mode,
 
   output logic        word_valid,
@@ -38,6 +39,8 @@ module brx_smp_if (
   logic [3:0]          read_pointer_next;
   logic [3:0]          read_gray;
   logic [3:0]          write_gray_core;
+  logic                word_loaded;
+  logic                overflow_event;
   logic [2:0]          slot_count;
   logic                fifo_empty;
   logic                pop;
@@ -149,14 +152,14 @@ module brx_smp_if (
   // word registers
   always_ff @(posedge clk or negedge rst_fifo_rd_n) begin
     if (!rst_fifo_rd_n) begin
-      word_valid  <= 1'b0;
+      word_loaded <= 1'b0;
       word_chan   <= 1'b0;
       word_i      <= '0;
       word_q      <= '0;
       word_gate   <= 1'b0;
       word_strobe <= '0;
     end else begin
-      word_valid <= pop;
+      word_loaded <= pop;
       if (pop) begin
         word_chan   <= read_word[20];
         word_i      <= read_word[19:10];
@@ -177,13 +180,18 @@ module brx_smp_if (
 
   always_ff @(posedge clk or negedge rst_fifo_rd_n) begin
     if (!rst_fifo_rd_n) begin
-      overflow_seen <= 1'b0;
-      fifo_overflow <= 1'b0;
+      overflow_seen  <= 1'b0;
+      overflow_event <= 1'b0;
     end else begin
-      overflow_seen <= overflow_toggle_core;
-      fifo_overflow <= overflow_toggle_core ^ overflow_seen;
+      overflow_seen  <= overflow_toggle_core;
+      overflow_event <= overflow_toggle_core ^ overflow_seen;
     end
   end
+
+  // the read side's clear reaches these flops through their clear arcs, which static timing does not
+  // follow, so the units take them only through smp_reset, a core flop that rises on the same edge
+  assign word_valid    = word_loaded && !smp_reset;
+  assign fifo_overflow = overflow_event && !smp_reset;
 
   // processed-sample counter
   always_ff @(posedge clk or negedge rst_n) begin

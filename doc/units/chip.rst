@@ -116,13 +116,15 @@ a core edge. The ``brx_sync`` can take one more edge where it does not.
 
 ``smp_reset`` is also driven high by the synchronized sample request itself,
 so the datapath units that read it as data see it rise on a core edge. The
+sample interface masks ``word_valid`` and ``fifo_overflow`` with it, so no
+unit takes a word that ``rst_fifo_rd_n`` is clearing. The
 FIFO's read side is released within one core cycle of the later of
 ``rst_dp_n`` and ``smp_reset``, and both ends of the sample FIFO are in reset
 whenever either the datapath or the sample side is.
 
 ``datapath_running`` is a core flop on ``rst_hard_n``. It falls on the core
-edge at which ``datapath_stop`` rises, one edge before any flop on
-``rst_dp_n`` has been cleared, and rises on the edge that releases
+edge at which ``datapath_stop`` rises, before the clear reaches any flop on
+``rst_dp_n``, and rises on the edge that releases
 ``rst_dp_n``. The out queue takes a beat and the ring registers serve or
 abandon a ``PS_DATA`` access only on that signal, so no flop on
 ``rst_hard_n`` loads a value that the datapath reset is clearing.

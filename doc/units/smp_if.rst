@@ -52,6 +52,11 @@ Ports
      - in
      - 1
      - reset of the FIFO read side
+   * - ``smp_reset``
+     - in
+     - 1
+     - sample side reset of the core structure, high while the read side is
+       in reset by ``RING_CTRL.SMP_RST``
    * - ``test_mode``
      - in
      - 1
@@ -69,7 +74,8 @@ Ports
      - 32
      - words popped since the core datapath reset
 
-All outputs come straight from flops.
+All outputs come straight from flops, except ``word_valid`` and
+``fifo_overflow``, which are also held low while ``smp_reset`` is high.
 
 Operation
 ---------
@@ -117,8 +123,12 @@ side of both crossings. The read side may leave reset up to two ``clk_smp``
 cycles before the write side, and then sees an empty FIFO.
 
 ``smp_reset`` of the core structure is made by the reset controller from
-``rst_n`` and ``RING_CTRL.SMP_RST`` only. This unit neither uses nor drives
-it.
+``rst_n`` and ``RING_CTRL.SMP_RST`` only. It rises on the core edge at which
+the synchronized ``SMP_RST`` request rises, while ``rst_fifo_rd_n`` clears
+the word registers some time after that edge, through clear arcs that
+static timing does not follow. ``word_valid`` and ``fifo_overflow`` are
+therefore masked by ``smp_reset``, so every unit sees them fall on the same
+edge and a word is taken by all units or by none.
 
 Verification
 ------------

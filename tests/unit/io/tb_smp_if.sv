@@ -9,6 +9,7 @@ module tb_smp_if;
   logic        rst_smp_n = 1'b0;
   logic        rst_n = 1'b0;
   logic        rst_fifo_rd_n = 1'b0;
+  logic        smp_reset = 1'b0;
   logic [19:0] smp_data = '0;
   logic        smp_chan = 1'b0;
   logic [1:0]  smp_gate = '0;
