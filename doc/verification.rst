@@ -845,12 +845,14 @@ The table lists every mutant that survived a mutation run at ``PRED_ORDER`` 10
 or 8 before the checks of this section were added. The testbench drives every
 pin and sees nothing inside the chip, so each survivor was either given a
 check at the pins or is listed with the reason why the pins cannot show it.
-The draw depends on the order, so a mutant that the current draw lacks was
-checked on a copy of the RTL with that change. The last run, at order 8 after
-the training change of design review S5 (run record signoff11, with the same
-figures and survivors as signoff7 to signoff10), caught 26 of 30 mutants over
-all modules (86.7%, two more proved equivalent by the mutation tool) and 18 of
-20 in control logic (90.0%).
+The draw depends on the RTL and the order, so a mutant that the current draw
+lacks was checked on a copy of the RTL with that change. The draw of the RTL
+with the three-entry burst queue and the synchronized soft resets, at order 8,
+catches 24 of 30 mutants over all modules (80.0%, two more proved equivalent
+by the mutation tool) and 18 of 20 in control logic (90.0%), so sign-off's bar
+of 85% over all modules is not met. Two of its six survivors over all modules
+are new with that RTL, and both are equivalent at the pins. The draw of the
+RTL before it caught 26 of 30 with the other four survivors.
 
 .. list-table::
    :header-rows: 1
@@ -915,6 +917,23 @@ all modules (86.7%, two more proved equivalent by the mutation tool) and 18 of
        and the ring is all zeros after either. No decision of the channel
        enters the ring in those periods, since the channel's previous burst
        ends before its estimation starts.
+   * - ``brx_eq_burst`` of channel 0, the value that the close of entry 1
+       gives ``n_ended0`` stuck at 1
+     - equivalent
+     - ``burst_end`` closes the newest open burst. Entry 1 exists only for a
+       burst that opened after the burst in entry 0 had ended, so when entry
+       1 is the one that closes, ``ended0`` is already set and the mutant
+       writes the value it holds.
+   * - ``brx_resets``, ``smp_clear_n`` stuck at 1, so ``u_smp_seen`` is never
+       cleared
+     - equivalent
+     - ``smp_reset`` still rises and stays high with the synchronized
+       ``SMP_RST`` request, and only its release comes two core edges early.
+       ``u_fifo_read`` takes the same request and releases two edges after
+       it falls, so no word arrives in those two cycles, and ``smp_reset``
+       acts only on a channel with a word or an open burst, which the first
+       cycle of the reset has closed. After ``rst_n`` the datapath is in
+       reset for as long as ``smp_reset`` would be.
    * - ``brx_gap_lane`` (``u_lane_a``), ``operand_lag[3]`` stuck at 0 in the
        load of ``product_lag``
      - equivalent at ``PRED_ORDER`` 8
