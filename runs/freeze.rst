@@ -2,8 +2,9 @@ RTL freeze
 ==========
 
 The RTL of ``brx_chip`` was frozen at the content of ``rtl/`` in commit
-60b35bf (predictor order 8). It was reopened twice at the fixed outline,
-for design reviews S1 and S5 (below), and is now frozen at commit 511b3c3.
+60b35bf (predictor order 8). It was reopened three times at the fixed
+outline, for design reviews S1 and S5 and for faults of the burst queue and
+the soft resets (below), and is now frozen at commit baf270f.
 From the freeze on, a change of the RTL or of its tests comes as an ECO: a
 patch that make applies to a copy, a script on the routed database, and a
 sign-off configuration of its own with the same limits and a ``[frozen]``
@@ -141,3 +142,44 @@ outline with the same flow, as for S1, and the whole sign-off was run on it
    * - Decisions wrong, all runs
      - 823 of 4,840
      - 694 of 4,840
+
+Reopened for the burst queue and the soft resets
+------------------------------------------------
+
+The RTL was reopened a third time for faults that legal input and the soft
+resets could reach. A channel kept two burst entries, so a third burst,
+opening after a short burst between two gaps of 20 us while the first was
+still equalized, was dropped whole. The soft resets of the ring cleared the
+core's reset synchronizers at any moment of ``clk_core``, while logic
+outside those resets read what they cleared. The changes give each channel
+three burst entries with a canceller-tap slot each (``brx_eq_burst``,
+``brx_equalizer``), bring the soft reset bits into the core through
+``brx_sync`` so that every clear but ``rst_n`` comes from a core flop
+(``brx_resets``), gate the out queue's beats and the ring registers' store
+accesses with ``datapath_running`` (``brx_out_queue``, ``brx_cfg_regs``,
+``brx_cfg_ring``, ``brx_core``), and mask the sample words with
+``smp_reset`` (``brx_smp_if``). The gap accumulator's fold assertion was
+corrected as well, which changes no logic. The RTL is frozen again at
+commit baf270f.
+
+The queue adds registers in both channels' equalizers, so the layout was
+rebuilt from synthesis at the fixed outline, as for S1 and S5. The
+floorplan generator now grows the channel and the north band one row at a
+time, since with two-row steps the south band came out 0.6 um short of
+``u_ps`` and its keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After the change
+   * - Logic cells at synthesis
+     - 63,313
+     - 63,823
+   * - All cells at synthesis
+     - 65,800
+     - 66,180
+   * - Registers
+     - 9,097
+     - 9,186
