@@ -122,9 +122,10 @@ needs. The trunk, tap, delay and lead cells are don't-touch.
 After routing and the clock cells' second choice, setup is repaired once
 more on the extracted routes, timed as in the functional mode, and the
 changed nets are routed again. The router's extraction reads less wire
-capacitance than sign-off's, so this repair aims at 0.5 ns, which left
-+0.132 ns in sign-off's own timing after design review S5 (tools chapter,
-Routed setup repair). It does not change the clock tree.
+capacitance than sign-off's, so this repair aims at 0.5 ns (tools chapter,
+Routed setup repair). On the layout of run signoff13 the router put setup
+at +0.627 ns before it, the repair changed nothing, and sign-off's own
+timing gives +0.443 ns. It does not change the clock tree.
 
 Report
 ------

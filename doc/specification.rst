@@ -10,7 +10,7 @@ A burst equalizer trains on the preamble and delivers 8-bit soft decisions to
 the MAC over a bus-invert coded output bus.
 
 The chip is built in IHP SG13G2 as one flat level, ``brx_chip``, with 78 pads,
-seven SRAM macros and about 66,000 standard cells (63,300 logic cells,
+seven SRAM macros and about 66,200 standard cells (63,800 logic cells,
 buffers and ties aside). The core, ``brx_core``, runs from one clock of
 122.88 MHz, which is 24 times the symbol rate and six times the sample bus
 rate.

@@ -6,7 +6,8 @@ The RTL is frozen, and with it the outline (die 2,540 um square,
 the RTL as first frozen, every run from signoff7 to signoff10 of the RTL
 frozen again after the equalizer change of design review S1, and signoff11
 and signoff12 of the RTL frozen after the training change of design review
-S5.
+S5, and signoff13 of the RTL frozen after the burst queue and reset
+changes.
 
 Layout runs of ``brx_chip`` on the synthesized netlist. Setup slack is at
 the slow corner and hold at the fast corner, in the functional mode of
@@ -209,3 +210,14 @@ routing, and DRC the markers that detailed routing leaves.
      - as signoff11
      - 0 router markers; DRC clean
      - as signoff11
+   * - :doc:`signoff13`
+     - whole sign-off after the burst queue and reset changes, on a layout
+       rebuilt at the fixed outline; SIGNOFF OPEN with 27 checks passed,
+       the planted clock fault listed while the clock report fails on
+       ``u_fs1``
+     - +0.443 ns (every mode and corner)
+     - 0
+     - +0.074 ns
+     - 312 edges, none short of tracks
+     - 0 router markers; DRC clean
+     - die 6.452 mm2, core 3.236 mm2, cells 1.271 mm2, utilization 59.9%

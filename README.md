@@ -7,47 +7,47 @@ ingress in the gaps between bursts, solves a complex prediction-error filter
 with the Levinson recursion at each gap-end strobe, cancels the ingress from
 the next burst, equalizes the burst on its preamble and sends 8-bit soft
 decisions to the MAC on a bus-invert coded bus. It is one flat level,
-`brx_chip`, with 78 pads, seven SRAM macros and about 63,300 logic cells at
+`brx_chip`, with 78 pads, seven SRAM macros and about 63,800 logic cells at
 predictor order 8.
 
 ![routed layout](doc/layout.png)
 
 The design is **not signed off**. The RTL is frozen ([runs/freeze](runs/freeze.rst)),
-with the die fixed at 2,540 um square (6,451,600 um2). It was reopened twice
-for the equalizer: its filters are preset from the canceller's taps (design
-review S1), and it trains with a larger step and holds its feedback taps
-until the payload (design review S5). The layout was rebuilt at the fixed
-outline after each change. It is routed to a filled GDS with its seal ring,
-and the whole sign-off gives SIGNOFF OPEN with 30 checks passed. That
-verdict comes from `make signoff` run in a fresh clone of commit `5dfa4d0`
-([runs/signoff12](runs/signoff12.rst)), which rebuilt the layout of
-[runs/signoff11](runs/signoff11.rst) exactly and matched every recorded
-figure. Every applicable check passes
-(function, timing in every mode and corner, static drop, DRC with density
-rules, LVS, antennas, equivalence, gate-level simulation with BIST on the
-final netlist, coverage, mutants and the three planted faults) except two
-items listed in `signoff/pending`: sign-off counts the bond pads as signal
-wiring above Metal5, and decisions under a strong carrier miss their goal
-in some random scenes. Three checks do not apply: frozen and rebuilt, which
-judge an ECO, and levels, which judges a hierarchy.
+with the die fixed at 2,540 um square (6,451,600 um2). It was reopened three
+times: for the equalizer's preset (design review S1) and training step
+(design review S5), and for faults of the burst queue and the soft resets,
+after which each channel keeps three burst entries and every soft reset
+reaches the core's reset synchronizers through a core flop. The layout was
+rebuilt at the fixed outline after each change. It is routed to a filled
+GDS with its seal ring, and the whole sign-off gives SIGNOFF OPEN with 27 checks
+passed ([runs/signoff13](runs/signoff13.rst)). Every check passes (function, timing
+in every mode and corner, static drop, DRC with density rules, LVS,
+antennas, equivalence, gate-level simulation with BIST on the final
+netlist, coverage and crossings) except four items listed in
+`signoff/pending`: sign-off counts the bond pads as signal wiring above
+Metal5; decisions under a strong carrier miss their goal in some random
+scenes; the mutation score is 80% against a bar of 85%, with two new
+survivors that are equivalent at the pins; and one of the three planted
+faults cannot be judged while the project's clock report fails. That
+report, one of the project's own scripts, fails on the macro clock lead of
+three read registers of `u_fs1` (0.43 and 0.45 ns against 0.2 to 0.4 ns).
+Sign-off's own skew figure, which it does not judge, reads 0.610 ns against
+the specification's 0.6 ns, where the project's report reads 0.485 ns.
+Three checks do not apply: frozen and rebuilt, which judge an ECO, and
+levels, which judges a hierarchy.
 
 ## Targets and results
 
 Figures are from the run named in each row: `bench` is the bench under
-sign-off, `signoff11` the whole sign-off with `--record` on the layout built
-from the RTL of commit `511b3c3` with the flow of commit `6cf87f7`, and `own`
-the project's scripts on that layout (`make -k signoff-scripts`). That
-layout's route stage was run again from its saved global route as the flow
-changed, and a fresh clone of `6cf87f7`, built from an empty folder with
-`make synth` and `make pnr-route PNR_RUN=final`, gave the same routed DEF
-byte for byte. `.ci/run` passed 6 of 6 steps in a fresh clone of commit
-`19a66a9`, the last to change a script, with an empty HOME, in 1,100 s.
-`make signoff` in a fresh clone of commit `5dfa4d0` (signoff12) then
-rebuilt that layout from an empty folder. Its routed DEF, netlist and SPEF
-equal those of signoff11 byte for byte, its filled GDS compares equal, and
-sign-off's record check found all 19 recorded figures unchanged. Earlier
-figures, of the layout before design review S5, are in
-[runs/signoff10](runs/signoff10.rst).
+sign-off, `signoff13` the whole sign-off with `--record` on the layout built
+from the RTL of commit `baf270f` with the flow of commit `7a26562`, and
+`own` the project's scripts on that layout. That layout was built in a
+working checkout, with its route stage run again from the saved global
+route after the change of the routed setup repair; it has not yet been
+rebuilt by `make signoff` from a fresh clone. `.ci/run` passed 6 of 6 steps
+in a fresh clone of commit `0cb0193` with an empty HOME, in about 11
+minutes. The figures of the layout before these changes are in
+[runs/signoff11](runs/signoff11.rst) and [runs/signoff12](runs/signoff12.rst).
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
@@ -55,53 +55,71 @@ figures, of the layout before design review S5, are in
 | Solver, idle | 1,000 cycles or less from the strobe | 470 | bench `solver` |
 | Solver, two strobes together | 2,457 cycles (20 us) or less | 865 | bench `solver` |
 | Decisions under a strong carrier | all correct | not met: 52 of 5,600 wrong, all in two of six random scenes (first scene 0 of 200, 175 before design review S1); the model finds wrong decisions in 22 of 96 such scenes at order 8 (537 of 86,400) | bench `carrier`; `python3 tests/carrier_scenes.py` |
-| Static drop, worst rail, 1.25 times the virus power | 2% (1.6% at 1x) | 0.12% (1.17 mV, 0.10% at 1x, VSS); VDD 0.11% | signoff11 `ir` (46.3 mW workload), own drop report on signoff11 |
-| Clock buffers and gates, 1.25 times | 1.5% | 0.12%, worst of 1,930 clock cells | own drop report |
-| Grid current density, 1.25 times the virus current | none stated; held to the technology LEF's DC limits | 25.0% of the limit at worst (Metal3 and Metal5 of VSS); vias at 15.7% or under | own current-density report on signoff11 |
-| Insertion delay from the pad | 3.5 ns | 2.39 ns (clk_core); clk_smp 1.28 ns, clk_cfg 0.91 ns | own clock report (slow) |
-| Skew, macro clock pins included | 0.6 ns | clk_core 0.43 ns, clk_smp 0.13 ns, clk_cfg 0.06 ns (sign-off's own figure reads 0.59 ns, see below) | own clock report (slow) |
-| Macro clock lead over read registers | 0.2 to 0.4 ns | 0.28 to 0.37 ns for every read register | own clock report (slow) |
-| Setup and hold, every mode and corner | no negative slack | +0.132 ns setup, +0.058 ns hold | signoff11 `slack` |
+| Static drop, worst rail, 1.25 times the virus power | 2% (1.6% at 1x) | 0.12% (1.16 mV, 0.10% at 1x, VSS); VDD 0.10% | signoff13 `ir` (46.6 mW workload), own drop report on signoff13 |
+| Clock buffers and gates, 1.25 times | 1.5% | 0.12%, worst of 2,550 clock cells | own drop report |
+| Grid current density, 1.25 times the virus current | none stated; held to the technology LEF's DC limits | 25.6% of the limit at worst (Metal1 of VDD); vias at 14.1% or under | own current-density report on signoff13 |
+| Insertion delay from the pad | 3.5 ns | 2.45 ns (clk_core); clk_smp 1.30 ns, clk_cfg 1.02 ns | own clock report (slow) |
+| Skew, macro clock pins included | 0.6 ns | clk_core 0.49 ns, clk_smp 0.07 ns, clk_cfg 0.003 ns (sign-off's own figure reads 0.610 ns, over the target, see below) | own clock report (slow) |
+| Macro clock lead over read registers | 0.2 to 0.4 ns | not met: 0.26 to 0.45 ns; three read registers of `u_fs1` at 0.43 and 0.45 ns, every other one inside | own clock report (slow) |
+| Setup and hold, every mode and corner | no negative slack | +0.443 ns setup, +0.074 ns hold | signoff13 `slack` |
 | Decision feedback subtract-and-slice | one cycle | one cycle in the RTL | equalizer chapter |
-| Cells | about 32,000 (ceiling 64,000) | 63,313 logic (sign-off's bar 96,000), 65,777 all at synthesis, order 8; 76,992 placed | signoff11 `size` |
-| Utilization at freeze | 52% | 51.96% at synthesis of the frozen design; 59.1% after layout with the equalizer changes | [runs/freeze](runs/freeze.rst), signoff11 |
-| Die | fixed at freeze | 2,540 x 2,540 um, 6,451,600 um2 | signoff11 `goals` |
-| Placement density | channel 65%, bands 55% (60% and 50% before the equalizer change) | channel 62.9%, north 52.6%, south 11.8% | detailed placement of the final layout (`brx_placement.rpt`) |
-| Routing | Metal1 to Metal5 for signals | 0 router violations; no signal wire above Metal5 | signoff11 `routing`, own layer check |
-| Equivalence, final netlist | proved | equivalent to the RTL, proved with the scan enable low; equivalent to the synthesized netlist, proved | own equivalence job; signoff11 `equiv` |
-| Coverage, mutants | 90% lines and branches; the tool's bars | 98.8%, 97.1%; 86.7% of mutants (26 of 30, bar 85%), 90.0% in control logic | signoff11 |
-| LVS | clean | clean, 25 of 25 | signoff11 |
-| DRC | clean | clean, density rules on | signoff11 |
-| Antennas | none | none; none in the GDS with diodes counted strictly either | signoff11; own GDS antenna check |
-| Gate-level runs, BIST on the final netlist | pass | 24 of 24 | signoff11 `gatesim` |
-| Four-state run, scan shift | no unknown control output; every chain shifts | pass; 2 chains of 4,549 and 4,548 flops | own scripts |
+| Cells | about 32,000 (ceiling 64,000) | 63,823 logic (sign-off's bar 96,000), 66,157 all at synthesis, order 8; 77,870 placed | synthesis; signoff13 `size` |
+| Utilization at freeze | 52% | 51.96% at synthesis of the frozen design; 59.9% after layout with the equalizer and queue changes | [runs/freeze](runs/freeze.rst), signoff13 |
+| Die | fixed at freeze | 2,540 x 2,540 um, 6,451,600 um2 | signoff13 `goals` |
+| Placement density | channel 65%, bands 55% (60% and 50% before the equalizer change) | channel 63.6%, north 52.9%, south 12.1% | detailed placement of the final layout (`brx_placement.rpt`) |
+| Routing | Metal1 to Metal5 for signals | 0 router violations; no signal wire above Metal5 | signoff13 `routing`, own layer check |
+| Equivalence, final netlist | proved | equivalent to the RTL, proved with the scan enable low; equivalent to the synthesized netlist, proved | own equivalence job; signoff13 `equiv` |
+| Coverage, mutants | 90% lines and branches; the tool's bars | 98.2%, 96.7%; not met: 80.0% of mutants (24 of 30, bar 85%), 90.0% in control logic | signoff13 |
+| LVS | clean | clean, 25 of 25 | signoff13 |
+| DRC | clean | clean, density rules on | signoff13 |
+| Antennas | none | none; none in the GDS with diodes counted strictly either | signoff13; own GDS antenna check |
+| Gate-level runs, BIST on the final netlist | pass | 24 of 24 | signoff13 `gatesim` |
+| Four-state run, scan shift | no unknown control output; every chain shifts | pass; 2 chains of 4,593 flops each | own scripts |
 
 ## What is closed and what is open
 
 Closed: the specification and interface description, the bit-exact model,
-the RTL of every unit at full size, frozen again after the equalizer changes,
-the self-checking testbench (twelve runs, all bit-exact with the model),
-coverage and mutants, constraints for the three modes, synthesis, the floorplan with its frozen outline, pad
-ring, power grid, scan insertion, the designed clock trunk, routing (but for
-sign-off's top-layer item below), antenna repair, fill, GDS, DRC, LVS,
-equivalence, static drop, the grid's current density, and the hand-off
-views, with the power-virus activity as SAIF, the drop reports at 1.25 times
-its power and a BIST run on the routed netlist, and three faults special to
-the chip that sign-off plants and that the bench and the project's own
-checks catch (verification plan, Faults planted by sign-off). `make signoff`
-rebuilds all of it from a clean checkout.
+the RTL of every unit at full size, frozen again after the equalizer changes
+and the burst queue and reset faults, the self-checking testbench (twelve
+runs under sign-off and the `queue` run beside them, all bit-exact with the
+model), coverage, constraints for the three modes, synthesis, the floorplan
+with its frozen outline, pad ring, power grid, scan insertion, the designed
+clock trunk, routing (but for sign-off's top-layer item below), antenna
+repair, fill, GDS, DRC, LVS, equivalence, the reset-domain check, static
+drop, the grid's current density, and the hand-off views, with one SDC for
+each sign-off mode, the power-virus activity as SAIF, the drop reports at
+1.25 times its power and a BIST run on the routed netlist. `make signoff`
+builds all of it from a clean checkout.
 
 Open, each listed in `signoff/pending` or in the run records:
 
+- The project's clock report fails on the macro clock lead of three read
+  registers of `u_fs1`: 0.429 ns at `a_dout[8]` and 0.450 ns at `b_dout[8]`
+  and `b_dout[9]`, against 0.2 to 0.4 ns at the slow corner. Both lead
+  cells take a leaf that comes up to 0.14 ns after those of the ports'
+  other lead cells, so no lead cell mends it (0.445 ns with
+  `sg13g2_buf_8`), and the routed clock ECO chooses masters only; a leaf
+  50 um away would give about 0.32 ns by the arrivals, untried
+  ([runs/signoff13](runs/signoff13.rst)). Sign-off's timing
+  of these paths passes. While the report fails, sign-off's planted fault
+  `late_read_register`, which must turn a passing report into a failing
+  one, cannot be judged, and it is listed in `signoff/pending` too.
+- The mutation score over all modules is 80% (24 of 30) against sign-off's
+  bar of 85%. The draw of the current RTL holds two new survivors, the
+  close of entry 1 in the burst queue and the clear of `u_smp_seen`, that
+  are equivalent at the pins but not proved so by the mutation tool, beside
+  the four of the earlier draw that no pin can show; control logic is at
+  90% (verification plan, Surviving mutants).
 - Sign-off's top-layer check counts the 62 bond pads (the ports, on
   TopMetal2) as signal wiring above Metal5 (a `tool:` row, retried on
-  signoff 1.6d in signoff4 to signoff12 and twice in
+  signoff 1.6d in signoff4 to signoff13 and twice in
   [runs/routing1](runs/routing1.rst), and alone before and after
   signoff9 and before signoff11 and signoff12); sign-off's own wire
-  lengths on TopMetal1 and TopMetal2 are zero, and the project's layer check shows no signal wire above Metal5.
-  The limit's source, the specification's rule that signals route on
-  Metal1 to Metal5, concerns wiring, while the check also counts every
-  port, and a die's ports are its bond pads.
+  lengths on TopMetal1 and TopMetal2 are zero, and the project's layer
+  check shows no signal wire above Metal5. The limit's source, the
+  specification's rule that signals route on Metal1 to Metal5, concerns
+  wiring, while the check also counts every port, and a die's ports are
+  its bond pads.
 - Decisions under a strong carrier miss their target that all are right.
   The carrier run's six random scenes of the case of design review S1
   decide 52 of 5,400 payload symbols wrongly, in two of 36 bursts, and the
@@ -111,47 +129,55 @@ Open, each listed in `signoff/pending` or in the run records:
   the equalizer chapter does, so the target needs a change of the
   equalizer (verification plan, Carrier scenes).
 - The receiver still decides some symbols wrongly where no goal judges it.
-  Over the bench's runs without the carrier scenes the model, which the
-  chip matches bit for bit, decides 694 of 4,840 payload symbols wrongly
-  (823 before the training change of design review S5, and 2,515 before
-  the preset of S1), most of them in the two runs whose input clips. The 64-QAM bursts of `qam64` have
-  22 of 600 wrong (133 before S5), where the floating-point form of the same
+  Over the twelve sign-off runs without the carrier scenes the model, which
+  the chip matches bit for bit, decides 694 of 4,840 payload symbols
+  wrongly (823 before the training change of design review S5, and 2,515
+  before the preset of S1), most of them in the two runs whose input clips,
+  and the `queue` run 3 of 3,208. The 64-QAM bursts of `qam64` have 22 of
+  600 wrong (133 before S5), where the floating-point form of the same
   preset leaves 14; the clipped 16-QAM burst of `long_gap` has 71 of 100, 6
   more than before S5 (verification plan, Decisions against the transmitted
   symbols). The specification sets no error rate.
-- The equalizer's preset takes the channel's placement density to 62.9%, with
-  the region limits raised to 65% and 55% to hold it at the frozen outline
-  (floorplan, Bands, strips and channel). Its worst lag, with both channels
-  opening 128-symbol preambles together, is 427 samples against the 496
-  that the buffer allows (equalizer chapter, Burst queue).
+- The equalizer's preset and the three-entry queue take the channel's
+  placement density to 63.6%, with the region limits raised to 65% and 55%
+  to hold them at the frozen outline (floorplan, Bands, strips and
+  channel). Its worst lag, with both channels opening 128-symbol preambles
+  together, is 428 samples against the 496 that the buffer allows
+  (equalizer chapter, Burst queue).
 - No order in the accepted range reaches the planned 32,000 cells. The order
-  is 8, the nearest, and the planned size is corrected to about 63,300 logic
-  cells, 687 below the 64,000-cell ceiling.
-- Sign-off's own comparison of the netlist with the RTL rests 881 of its
-  29,180 compare points (the canceller's lane products among them) on
+  is 8, the nearest, and the planned size is corrected to about 63,800 logic
+  cells, 177 below the 64,000-cell ceiling.
+- Sign-off's own comparison of the netlist with the RTL rests 868 of its
+  29,438 compare points (the canceller's lane products among them) on
   20,000 random cycles. The project's equivalence job proves the routed
   netlist equal to the RTL at every output and macro pin, with the scan
   enable held low and glitches and crossings left to sign-off's crossing
   check. The scan path itself is exercised by the scan shift simulation,
   which shifts a pattern through both chains.
-- Six mutants survive, with reasons in the verification plan; the one in
-  the equalizer is equivalent.
-- The skew target, over all `clk_core` sinks (clock tree chapter), is met
-  by the project's clock report at 0.43 ns, and the report holds `clk_smp`
+- The soft resets' clears still reach the flops of the datapath, the FIFO
+  read side and the sample side through asynchronous clear arcs, which
+  sign-off's timing does not follow. The logic outside each reset no longer
+  depends on them (`datapath_running`, and the sample words masked with
+  `smp_reset`), and a one-off run of the open timer with those arcs
+  enabled found the paths that had depended on them
+  ([runs/signoff13](runs/signoff13.rst)); no project script repeats it.
+- The skew target is met by the project's clock report at 0.485 ns over
+  all `clk_core` sinks (clock tree chapter), and the report holds `clk_smp`
   and `clk_cfg` to the same 0.6 ns; it compares the rising edge at every
   sink. Sign-off's `clock_skew_ns` figure, which it does not judge, reads
-  0.59 ns on this layout (0.64 ns before design review S5). It is the
-  largest spread in any clock with each sink at its active edge, and it is
-  set by the two scan lockup latches, one each in `clk_smp` and `clk_cfg`,
-  which open on the falling edge ([runs/signoff8](runs/signoff8.rst)). It
-  meets 0.6 ns by only 12 ps.
-- Setup holds at +0.132 ns at the slow corner after a setup repair on the
-  routed design, which aims at 0.5 ns because the router's extraction reads
-  less wire capacitance than sign-off's: before it, the router put the worst
-  path at +0.248 ns where sign-off read -0.123 ns
-  ([runs/signoff11](runs/signoff11.rst)). The margin that the router needs
-  is a measured offset, not a model of sign-off's extraction, and the
-  project checks the result only with sign-off's slack.
+  0.610 ns on this layout, 10 ps over the specification's 0.6 ns (0.588 ns
+  on the layout of signoff11). It is the largest spread in any clock with
+  each sink at its active edge, and it is set by the two scan lockup
+  latches, one each in `clk_smp` and `clk_cfg`, which open on the falling
+  edge ([runs/signoff8](runs/signoff8.rst)). By sign-off's figure the
+  target is not met.
+- Setup holds at +0.443 ns at the slow corner. The setup repair on the
+  routed design aims at 0.5 ns because the router's extraction reads less
+  wire capacitance than sign-off's ([runs/signoff11](runs/signoff11.rst));
+  on this layout the router put setup at +0.627 ns before it, and it
+  changed nothing. The margin that the router needs is a measured offset,
+  not a model of sign-off's extraction, and the project checks the result
+  only with sign-off's slack.
 
 ## Using the repository
 
