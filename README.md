@@ -45,8 +45,8 @@ from the RTL of commit `baf270f` with the flow of commit `7a26562`, and
 working checkout, with its route stage run again from the saved global
 route after the change of the routed setup repair; it has not yet been
 rebuilt by `make signoff` from a fresh clone. `.ci/run` passed 6 of 6 steps
-in a fresh clone of commit `0cb0193` with an empty HOME, in about 11
-minutes. The figures of the layout before these changes are in
+in a fresh clone of commit `87d125b`, the run record's, with an empty HOME,
+in about 14 minutes (843 s in its steps). The figures of the layout before these changes are in
 [runs/signoff11](runs/signoff11.rst) and [runs/signoff12](runs/signoff12.rst).
 
 | Target | Specification | Result | Run |
