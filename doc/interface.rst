@@ -366,7 +366,7 @@ channel c.
      - a symbol found the output queue full and was lost
    * - 11:10
      - ``BUFFER_OVERRUN[1:0]``
-     - a burst opened while the equalizer held two bursts of its channel
+     - a burst opened while the equalizer held three bursts of its channel
        (the new burst is not equalized), or the canceller overwrote a sample
        that the equalizer still had to read
 
