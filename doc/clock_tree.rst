@@ -6,8 +6,9 @@ of fixed buffers along the west edge of the core and three leaf trees below
 it, one for each region of the floorplan. ``clk_smp`` and ``clk_cfg`` get
 small trees of their own from their pads. The trunk and its taps are placed
 by ``flow/clock_trunk.tcl`` before the tree is built, the leaf trees by the
-router's tree builder, and the balance between the taps and the lead of the
-macros by ``flow/clock_repair.tcl`` and, once routed, ``flow/clock_eco.tcl``.
+router's tree builder, and the balance between the taps, the lockup latches
+and the lead of the macros by ``flow/clock_repair.tcl`` and, once routed,
+``flow/clock_eco.tcl``.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -74,6 +75,19 @@ The trees are built from buffers alone, because the flow's tree step copies
 every clock inverter next to each of its registers before the tap pass,
 which left single buffers driving up to 51 inverters.
 
+Lockup latches
+--------------
+
+The two scan lockup latches, one clocked by ``clk_smp`` and one by
+``clk_cfg``, open on the falling edge of their clock. An input pad passes
+the falling edge later than the rising one (0.82 ns against 0.14 ns at the
+slow corner), so a latch on a leaf of its tree opens about 0.6 ns after
+every register of its domain has seen the rising edge. After the tree each
+latch is tried on every net from its leaf up to its pad, placed beside the
+buffer that the net feeds, and kept on the net whose falling edge comes
+nearest the mean rising edge of the domain's other sinks. A tree buffer left
+without loads is removed.
+
 Tap balance
 -----------
 
@@ -96,20 +110,31 @@ Macro lead
 The read path of the 512x32 macros has 0.6 ns at the slow corner with ideal
 clocks, so each macro port is clocked 0.2 to 0.4 ns before its read
 registers. A read register is a flop whose data input the macro's
-``X_DOUT`` reaches through buffers only. The read registers of a port that
-share a leaf net get a clock cell of their own (``clk_lead_MACRO_PORT_N``),
-from ``sg13g2_buf_4``, ``sg13g2_buf_2``, ``sg13g2_buf_1``,
-``sg13g2_dlygate4sd1_1``, ``sd2`` and ``sd3``, whichever puts the group's
-worst register nearest a lead of 0.3 ns. Every group gets one, even where
-its leaf alone is near 0.3 ns after the tree, because the routed wires move
-the lead by up to 0.2 ns and only the lead cells are chosen again later.
-The choice is made at the slow corner after the tree and made again on the
-extracted routes with the group's worst register aimed at 0.29 ns, because
-the metal fill added after routing delays the read registers' clocks by up
-to 10 ps. On the routed design ``sg13g2_buf_8`` is among the choices too,
-for a group whose leaf comes late: after design review S5 one group of
-``u_fs0`` port A still led by 0.42 ns on ``sg13g2_buf_4``. At the fast corner the same cells
-give 0.07 to 0.19 ns, where the read path has ample slack.
+``X_DOUT`` reaches through buffers and inverters only. Two kinds of clock
+cell set the lead. Each macro port's clock pin gets a cell of its own
+(``clk_port_MACRO_PORT``), which moves the lead of all the port's
+registers, and the read registers of a port that share a leaf net get a
+lead cell (``clk_lead_MACRO_PORT_N``), which moves that group's. A leaf
+that comes too late or too early for every lead cell is thus made up at
+the port's cell.
+
+After the tree each group's lead cell is chosen from ``sg13g2_buf_4``,
+``sg13g2_buf_2``, ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``, ``sd2`` and
+``sd3``, placed and legalized, whichever puts the group's worst register
+nearest a lead of 0.3 ns against the port's pin on an ``sg13g2_buf_4``.
+The port's cell and its lead cells are then chosen together, in place: each
+master of the port's cell in turn, from ``sg13g2_buf_8`` to ``sd3``, with
+every lead cell chosen again. Of the masters that keep the port's worst
+register within 60 ps of 0.3 ns, or else within 15 ps of the nearest that
+any brings it, the one is kept whose latest read register is earliest,
+because slower port and lead cells together would meet the lead as well and
+only add to the skew. Every group and port gets a cell, even where its
+leaf alone is near 0.3 ns after the tree, because the routed wires move the
+lead by up to 0.2 ns and only these cells are chosen again later. On the
+extracted routes the same joint choice is made with the worst register aimed
+at 0.29 ns, because the metal fill added after routing delays the read
+registers' clocks by up to 10 ps. At the fast corner the same cells give
+about 0.1 to 0.2 ns, where the read path has ample slack.
 
 Timing repair
 -------------
@@ -117,7 +142,7 @@ Timing repair
 After the tree the constraints are read again with ``::clock_tree_built``
 set, the clocks are propagated and timing is repaired at both corners with a
 setup margin of 0.05 ns and a hold margin of 0.1 ns, which the SRAMs' hold
-needs. The trunk, tap, delay and lead cells are don't-touch.
+needs. The trunk, tap, delay, port and lead cells are don't-touch.
 
 After routing and the clock cells' second choice, setup is repaired once
 more on the extracted routes, timed as in the functional mode, and the
@@ -141,7 +166,14 @@ sink of ``clk_smp`` and ``clk_cfg`` and at their pads.
 3.5 ns or a skew over 0.6 ns in any of the three clocks, a clock net over
 eight loads, a clock pin without an arrival, a read register outside 0.2 to
 0.4 ns at the slow corner, a line it cannot read, or a report without its
-closing count. Arrivals are those of the rising edge at every sink, the lockup
-latches included, and include the 5% late derate. The insertion delay counts
-from the arrival at the pad's input, since the board's driver takes about 2.1
-ns at the slow corner to charge the bond pad.
+closing count. Each sink is timed at its active edge, against that edge of
+its clock: the edge that launches its outputs, which is the falling edge for
+the lockup latches, or else that of its setup checks, as at the macros'
+BIST clock pins. Arrivals include the 5% late derate, and the insertion
+delay counts from the arrival at the pad's input.
+
+The pads are timed with the kit's pad library, as in sign-off, and the nets
+between the ports and the pads with the pads' pin capacitance alone. The
+extractor puts the pad cell's own pin metal, 1.5 pF, on each of those nets,
+which at the slow corner adds 1.9 ns to the rising edge behind a clock pad
+and 3.1 ns to the falling edge.

@@ -105,7 +105,9 @@ Interfaces
 All port timing is pin timing at the pads: an input delay counts from the
 clock's edge at its own pad, and an output delay from the edge of ``clk_mac``
 or ``clk_cfg`` at its pad. Every input, clocks included, is taken as driven
-from the board by an ``sg13g2_buf_4``.
+from the board by an ``sg13g2_buf_4``. The flow and sign-off time the pads
+with the kit's pad library and the nets between the ports and the pads with
+the pads' pin capacitance (clock tree chapter, Report).
 
 .. list-table::
    :header-rows: 1

@@ -4,9 +4,12 @@ set db [ord::get_db]
 # the tap delays and lead cells were chosen on estimated wires. They are chosen again on the
 # extracted routes by trying each cell in place, and only the nets of changed cells are routed anew.
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/5_2_route_clock.spef
-read_spef $::env(RESULTS_DIR)/5_2_route_clock.spef
+proc extract_routes {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(RESULTS_DIR)/5_2_route_clock.spef
+  read_spef $::env(RESULTS_DIR)/5_2_route_clock.spef
+}
+extract_routes
 global_route -start_incremental
 
 proc late_arrival { iterm } {
@@ -46,23 +49,48 @@ proc clock_sinks { net } {
   return $sinks
 }
 
-# the master of a cell that brings a measure nearest its aim
-proc best_master { inst masters measure aim } {
-  set db [ord::get_db]
-  set best [[$inst getMaster] getName]
-  set best_error [expr {abs([{*}$measure] - $aim)}]
-  set start $best
-  foreach master $masters {
-    $inst swapMaster [$db findMaster $master]
-    set error [expr {abs([{*}$measure] - $aim)}]
-    if { $error < $best_error - 0.005 } {
-      set best $master
-      set best_error $error
+source [file join [file dirname [info script]] lead_choice.tcl]
+
+# read registers below a lead cell, and the clock pin of the macro port that they read
+proc lead_group { inst port } {
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend loads $iterm
     }
   }
-  $inst swapMaster [$db findMaster $best]
-  return [expr {$best != $start}]
+  set net [[[[lindex $loads 0] getInst] findITerm D] getNet]
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      break
+    } elseif { [[$driver getMaster] isBlock] } {
+      return [list $loads [$driver findITerm ${port}_CLK]]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  utl::warn FLW 974 "no macro found behind the loads of [$inst getName]"
+  return {}
 }
+
+proc lead_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp {^clk_lead_.*_([A-Z])_\d+$} [$inst getName] -> port] } {
+      lappend cells $inst $port
+    }
+  }
+  return $cells
+}
+
+# buf_8 serves a group whose leaf comes late: one read group of u_fs0 port A still led by
+# 0.42 ns on a buf_4 after routing, and by 0.37 ns on a buf_8
+set lead_masters {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 set changed {}
 set delay_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -93,57 +121,27 @@ foreach region [dict keys $taps] {
     [mean_arrival [dict get $taps $region]] $latest]
 }
 
-# lead cells against their macro's clock pin: the register of the group furthest from 10 ps
-# under the middle of the window, since the metal fill added after routing delays the read
-# registers by up to that much
-proc lead_deviation { loads macro_pin } {
-  set macro_arrival [late_arrival $macro_pin]
-  set deviation 0.0
-  foreach load $loads {
-    set deviation [expr {max($deviation, abs([late_arrival $load] - $macro_arrival - 0.29))}]
+# port and lead cells against their macro's clock pin, port by port, with the worst register
+# of each port aimed 10 ps under the middle of the window, since the metal fill added after
+# routing delays the read registers by up to that much
+set ports {}
+foreach { inst port } [lead_cells] {
+  set group [lead_group $inst $port]
+  if { $group == "" } {
+    continue
   }
-  return $deviation
+  lassign $group loads macro_pin
+  dict lappend ports [[$macro_pin getNet] getName] [list $inst $loads $macro_pin]
 }
-# buf_8 serves a group whose leaf comes late: one read group of u_fs0 port A still led by
-# 0.42 ns on a buf_4 after routing, and by 0.37 ns on a buf_8
-set lead_masters {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-foreach inst [$block getInsts] {
-  if { ![regexp {^clk_lead_.*_([A-Z])_\d+$} [$inst getName] -> port] } {
-    continue
+foreach net_name [dict keys $ports] {
+  set port_cell [[[$block findNet $net_name] getFirstOutput] getInst]
+  if { ![string match clk_port_* [$port_cell getName]] } {
+    utl::error FLW 975 "the clock pin on $net_name has no port cell"
   }
-  set loads {}
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if { ![$iterm isOutputSignal] } {
-      lappend loads $iterm
-    }
-  }
-  set data [[[lindex $loads 0] getInst] findITerm D]
-  set macro ""
-  set net [$data getNet]
-  for { set depth 0 } { $depth < 8 && $macro == "" } { incr depth } {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver == "" } {
-      break
-    } elseif { [[$driver getMaster] isBlock] } {
-      set macro $driver
-    } else {
-      set net [[$driver findITerm A] getNet]
-    }
-  }
-  if { $macro == "" } {
-    utl::warn FLW 974 "no macro found behind the loads of [$inst getName]"
-    continue
-  }
-  $inst setDoNotTouch 0
-  if { [best_master $inst $lead_masters [list lead_deviation $loads [$macro findITerm ${port}_CLK]] 0.0] } {
-    lappend changed $inst
-  }
-  $inst setDoNotTouch 1
+  lassign [choose_port $port_cell [dict get $ports $net_name] $lead_masters 0.29] deviation port_changed
+  lappend changed {*}$port_changed
+  utl::info FLW 976 [format "%s %s: worst read register %.3f ns from 0.29 ns" \
+    [$port_cell getName] [[$port_cell getMaster] getName] $deviation]
 }
 utl::info FLW 972 "[llength $changed] clock cells changed on the routed design"
 

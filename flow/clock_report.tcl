@@ -10,11 +10,42 @@ proc rise_arrival { pin_name } {
   return [format %.4f [sta::time_sta_ui [$path arrival]]]
 }
 
+# a sink at its active edge, against that edge of its clock: the edge that launches its outputs,
+# which for a lockup latch is the falling one, or else the edge of its setup checks, as at the
+# macros' BIST clock pins
+proc sink_arrival { pin_name clock_name } {
+  set pin [get_pins $pin_name]
+  set port [$pin liberty_port]
+  set launch ""
+  set check ""
+  foreach arcs [[[$pin instance] liberty_cell] timing_arc_sets] {
+    if { [[$arcs from] name] != [$port name] } {
+      continue
+    }
+    set from_edge [[lindex [$arcs timing_arcs] 0] from_edge_name]
+    if { [$arcs role] in {"Reg Clk to Q" "Latch En to Q"} } {
+      set launch $from_edge
+    } elseif { [$arcs role] == "setup" } {
+      set check $from_edge
+    }
+  }
+  set edge [expr {$launch != "" ? $launch : $check}]
+  if { $edge == "" } {
+    return ""
+  }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge max]
+  if { $path == "NULL" } {
+    return ""
+  }
+  set edge_time [[sta::find_clock $clock_name] time $edge]
+  return [format %.4f [sta::time_sta_ui [expr {[$path arrival] - $edge_time}]]]
+}
+
 proc pin_name { iterm } {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# flop data pins that a net reaches, through buffers
+# flop data pins that a net reaches, through buffers and the inverter pairs of the timing repair
 proc data_loads { net } {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -24,6 +55,8 @@ proc data_loads { net } {
     set inst [$iterm getInst]
     if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
       lappend loads {*}[data_loads [[$inst findITerm X] getNet]]
+    } elseif { [string match sg13g2_inv_* [[$inst getMaster] getName]] } {
+      lappend loads {*}[data_loads [[$inst findITerm Y] getNet]]
     } elseif { [[$iterm getMTerm] getName] == "D" } {
       lappend loads $iterm
     }
@@ -62,7 +95,7 @@ foreach pad_name {u_pad_clk_core u_pad_clk_smp u_pad_clk_cfg} {
         lappend pending [[$inst findITerm GCLK] getNet]
       } else {
         set name [pin_name $iterm]
-        set arrival [rise_arrival $name]
+        set arrival [sink_arrival $name [string range $pad_name 6 end]]
         if { $arrival == "" } {
           puts $report "unclocked\t$name"
         } elseif { $pad_name != "u_pad_clk_core" } {
@@ -95,7 +128,11 @@ foreach inst [$block getInsts] {
       continue
     }
     set macro_clock "[$inst getName]/${port}_CLK"
-    foreach load [data_loads [$iterm getNet]] {
+    set loads [data_loads [$iterm getNet]]
+    if { [llength $loads] == 0 } {
+      puts $report "unread	[$inst getName]/$pin"
+    }
+    foreach load $loads {
       set register [$load getInst]
       set clock [$register findITerm CLK]
       puts $report "read\t[$inst getName]\t[pin_name $clock]\t$macro_clock\t[rise_arrival [pin_name $clock]]\t[rise_arrival $macro_clock]"

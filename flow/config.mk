@@ -21,6 +21,15 @@ export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m
 export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
 
+# pad views, with the kit's pad timing, which sign-off uses, in place of the platform's copy
+IO_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+export ADDITIONAL_GDS += $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
+export ADDITIONAL_SLOW_LIBS += $(IO_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+export ADDITIONAL_FAST_LIBS += $(IO_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+export ADDITIONAL_TYP_LIBS += $(IO_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+
 # floorplan: die and core from the generator, pads, macros, rows and grid from the hooks
 export BRX_FLOORPLAN_TCL = $(BRX_FLOORPLAN_DIR)/floorplan.tcl
 export BRX_MEMBERS = $(BRX_FLOORPLAN_DIR)/members.txt

@@ -17,6 +17,7 @@ def read_report(path):
     sources = {}
     reads = []
     unclocked = []
+    unread = []
     crowded = []
     buffers = None
     pad = None
@@ -36,6 +37,8 @@ def read_report(path):
                     crowded.append((fields[1], int(fields[2])))
                 elif fields[0] == "unclocked" and len(fields) == 2:
                     unclocked.append(fields[1])
+                elif fields[0] == "unread" and len(fields) == 2:
+                    unread.append(fields[1])
                 elif fields[0] == "cell" and len(fields) == 3:
                     continue
                 elif fields[0] == "pad" and len(fields) == 3:
@@ -48,11 +51,11 @@ def read_report(path):
                 raise SystemExit("clock report: %s line %d cannot be read: %s" % (path, number, line.strip()))
     if buffers is None or pad is None or sorted(sources) != sorted(OTHER_CLOCKS):
         raise SystemExit("clock report: %s has no buffer count or not every pad arrival, so it is cut short" % path)
-    return sinks, others, sources, reads, unclocked, buffers, pad, crowded
+    return sinks, others, sources, reads, unclocked, unread, buffers, pad, crowded
 
 
 def judge(label, path, judge_lead):
-    sinks, others, sources, reads, unclocked, buffers, pad, crowded = read_report(path)
+    sinks, others, sources, reads, unclocked, unread, buffers, pad, crowded = read_report(path)
     failures = []
     registers = [arrival for kind, arrival in sinks.values() if kind == "register"]
     macros = [arrival for kind, arrival in sinks.values() if kind == "macro"]
@@ -71,7 +74,7 @@ def judge(label, path, judge_lead):
         ("arrival at the pad", "%.3f ns at %s" % (pad[1], pad[0])),
         ("insertion delay", "%.3f ns from the pad to %s" % (insertion, latest_pin)),
         ("earliest sink", "%.3f ns from the pad at %s" % (earliest - pad[1], earliest_pin)),
-        ("skew", "%.3f ns" % skew),
+        ("skew", "%.3f ns at the active edges" % skew),
         ("macro clock pins", "%.3f to %.3f ns from the pad" % (min(macros) - pad[1], max(macros) - pad[1])),
     ]
     if insertion > INSERTION_LIMIT_NS:
@@ -89,7 +92,7 @@ def judge(label, path, judge_lead):
         earliest_pin = min(arrivals, key=arrivals.get)
         clock_skew = arrivals[latest_pin] - arrivals[earliest_pin]
         clock_insertion = arrivals[latest_pin] - sources[clock][1]
-        rows.append(("%s" % clock, "%d sinks, insertion %.3f ns, skew %.3f ns (%s to %s)" % (
+        rows.append(("%s" % clock, "%d sinks, insertion %.3f ns, skew %.3f ns at their active edges (%s to %s)" % (
             len(arrivals), clock_insertion, clock_skew, earliest_pin, latest_pin)))
         if clock_insertion > INSERTION_LIMIT_NS:
             failures.append("%s insertion delay %.3f ns over %.1f ns" % (clock, clock_insertion, INSERTION_LIMIT_NS))
@@ -97,6 +100,8 @@ def judge(label, path, judge_lead):
             failures.append("%s skew %.3f ns over %.1f ns" % (clock, clock_skew, SKEW_LIMIT_NS))
     for pin in unclocked:
         failures.append("clock pin %s has no arrival" % pin)
+    for pin in unread:
+        failures.append("macro output %s reaches no read register through buffers and inverters" % pin)
     for net, loads in crowded:
         failures.append("clock net %s has %d loads, over %d" % (net, loads, FANOUT_LIMIT))
 
