@@ -10,6 +10,7 @@ PNR_REPORTS = $(PNR_DIR)/reports/ihp-sg13g2/brx_chip/base
 PNR_LOGS = $(PNR_DIR)/logs/ihp-sg13g2/brx_chip/base
 PNR_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 PNR_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PNR_IO_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(PNR_DIR) \
@@ -46,7 +47,7 @@ pnr-ci: pnr-floorplan-data
 	cd $(PNR_DIR) && BRX_FLOORPLAN_TCL=$(PNR_DIR)/floorplan/floorplan.tcl \
 	  BRX_ODB=$(PNR_RESULTS)/3_3_place_gp.odb BRX_SDC=$(PNR_RESULTS)/2_floorplan.sdc \
 	  BRX_DEF=$(PNR_RESULTS)/3_3_place_gp.def PLATFORM_DIR=$(PNR_PLATFORM) \
-	  BRX_LIBS="$(PNR_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PNR_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(wildcard $(PNR_SRAM)/lib/RM_IHPSG13_*P_*_c2_bm_bist_slow_1p08V_125C.lib)" \
+	  BRX_LIBS="$(PNR_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PNR_IO_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib $(wildcard $(PNR_SRAM)/lib/RM_IHPSG13_*P_*_c2_bm_bist_slow_1p08V_125C.lib)" \
 	  laypnr -exit $(abspath flow/ci_checks.tcl) > $(PNR_LOGS)/ci_checks.log 2>&1 \
 	  || { tail -30 $(PNR_LOGS)/ci_checks.log; exit 1; }
 	tail -8 $(PNR_LOGS)/ci_checks.log
@@ -77,9 +78,9 @@ pnr-step:
 # views at one corner a session, as sign-off times them
 PNR_MACRO_NAMES = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
   RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
-PNR_LIBS_slow = $(PNR_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PNR_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+PNR_LIBS_slow = $(PNR_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PNR_IO_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach macro,$(PNR_MACRO_NAMES),$(PNR_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
-PNR_LIBS_fast = $(PNR_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PNR_PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+PNR_LIBS_fast = $(PNR_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PNR_IO_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(foreach macro,$(PNR_MACRO_NAMES),$(PNR_SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
 
 # timing in the sign-off modes and the clock report of a saved stage, one corner a session:
@@ -143,7 +144,7 @@ pnr-final: pnr-floorplan-data $(PNR_DIR)/seal/sealring.gds
 PNR_POWER_W ?= 0.120
 PNR_IR_STAGE ?= 5_route
 PNR_IR_DIR ?= $(PNR_DIR)/ir
-PNR_LIBS_typ = $(PNR_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PNR_PLATFORM)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+PNR_LIBS_typ = $(PNR_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PNR_IO_LIB)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(foreach macro,$(PNR_MACRO_NAMES),$(PNR_SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
 .PHONY: pnr-ir
 pnr-ir:
