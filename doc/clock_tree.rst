@@ -114,9 +114,9 @@ registers. A read register is a flop whose data input the macro's
 cell set the lead. Each macro port's clock pin gets a cell of its own
 (``clk_port_MACRO_PORT``), which moves the lead of all the port's
 registers, and the read registers of a port that share a leaf net get a
-lead cell (``clk_lead_MACRO_PORT_N``), which moves that group's. A leaf
-that comes too late or too early for every lead cell is thus made up at
-the port's cell.
+lead cell (``clk_lead_MACRO_PORT_N``), which moves that group's. A group
+whose leaf comes too late for every lead cell is made up at the port's
+cell, and the port's other groups then take slower lead cells.
 
 After the tree each group's lead cell is chosen from ``sg13g2_buf_4``,
 ``sg13g2_buf_2``, ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``, ``sd2`` and
@@ -148,9 +148,9 @@ After routing and the clock cells' second choice, setup is repaired once
 more on the extracted routes, timed as in the functional mode, and the
 changed nets are routed again. The router's extraction reads less wire
 capacitance than sign-off's, so this repair aims at 0.5 ns (tools chapter,
-Routed setup repair). On the layout of run signoff13 the router put setup
-at +0.627 ns before it, the repair changed nothing, and sign-off's own
-timing gives +0.443 ns. It does not change the clock tree.
+Routed setup repair). On the layout of run signoff14 the router put setup
+at -0.059 ns before it and +0.530 ns after two rounds, and sign-off's own
+timing gives +0.166 ns. It does not change the clock tree.
 
 Report
 ------

@@ -318,7 +318,7 @@ Sign-off status
 ---------------
 
 The design is not signed off. On the layout of these views the whole
-sign-off (run record signoff13) gives SIGNOFF OPEN: every check passes,
+sign-off (run record signoff14) gives SIGNOFF OPEN: every check passes,
 timing in every mode and corner, DRC, LVS, antennas, static drop and
 gate-level simulation among them, except the items below, which stand with
 their figures in sign-off's pending list.
@@ -337,10 +337,6 @@ their figures in sign-off's pending list.
    * - Mutants
      - 80% over all modules (24 of 30) against a bar of 85%, with two
        survivors that are equivalent at the pins
-   * - Planted fault ``late_read_register``
-     - cannot be judged while the project's clock report fails on the macro
-       clock lead of three read registers of ``u_fs1`` (0.43 and 0.45 ns
-       against 0.2 to 0.4 ns); sign-off's timing of those paths passes
 
 The workload's SAIF lists nets, as the simulator writes them, not cell
 pins. OpenROAD's ``read_saif`` annotated only the 62 ports from it when it
@@ -367,7 +363,7 @@ current report without its pass line, on a BIST log without ``DONE`` alone in
 differs. It was seen to fail on a SAIF cut short, with a wrong ``clk_core``
 count and with a foreign line, and on a drop report with a failure line, a
 BIST log without the bench's pass and a missing current report. It passed on
-the views of the layout of signoff13, with one SDC for each mode (16 files
+the views of the layout of signoff14, with one SDC for each mode (16 files
 with matching sums, the BIST run on the routed netlist with ``BIST_STATUS
 0x0001``). The reports need sign-off's ``ir`` folder
 of the same layout, so ``make handoff`` runs after the sign-off.

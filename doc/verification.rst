@@ -771,6 +771,11 @@ on a broken copy of its input, to show that it fails.
        latches, all 9,186 scan flops are on a chain, and both return the
        pattern intact; every output known from the release on; equivalent
        (exit 0) with ``scan_en`` held low
+   * - Four-state, RTL and netlist; scan shift; equivalence
+     - the same RTL and the routed netlist of signoff14, with the lockup
+       latches on their tree level and a clock cell at every macro port
+     - pass; as for signoff13, both chains return the pattern intact and
+       the routed netlist is equivalent (exit 0) with ``scan_en`` held low
    * - Reset domains
      - the synthesized netlist of the RTL with the soft resets taken
        directly from the ring
@@ -814,11 +819,8 @@ results are those of the run faults1: sign-off's ``faults`` check alone
 record signoff8), which caught all three in 198 s. The whole sign-off
 signoff9 on the same layout caught all three again, in 105 s, with the same
 messages, and signoff11, on the layout after design review S5, caught all three again, in 37 s. The damaged files lie in the copy; the build's own clock report
-and DEF were unchanged after it. On the layout of signoff13 the clean clock
-report already fails on the macro clock lead of three read registers of
-``u_fs1``, so sign-off cannot judge ``late_read_register`` there (the
-command fails without the fault), and it is listed in ``signoff/pending``;
-the other two faults are caught.
+and DEF were unchanged after it. On the layout of signoff14 ``--only
+faults`` caught all three again, in 95 s.
 
 .. list-table::
    :header-rows: 1

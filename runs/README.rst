@@ -6,8 +6,8 @@ The RTL is frozen, and with it the outline (die 2,540 um square,
 the RTL as first frozen, every run from signoff7 to signoff10 of the RTL
 frozen again after the equalizer change of design review S1, and signoff11
 and signoff12 of the RTL frozen after the training change of design review
-S5, and signoff13 of the RTL frozen after the burst queue and reset
-changes.
+S5, and signoff13 and signoff14 of the RTL frozen after the burst queue
+and reset changes.
 
 Layout runs of ``brx_chip`` on the synthesized netlist. Setup slack is at
 the slow corner and hold at the fast corner, in the functional mode of
@@ -221,3 +221,14 @@ routing, and DRC the markers that detailed routing leaves.
      - 312 edges, none short of tracks
      - 0 router markers; DRC clean
      - die 6.452 mm2, core 3.236 mm2, cells 1.271 mm2, utilization 59.9%
+   * - :doc:`signoff14`
+     - ``make signoff`` from a fresh clone, with the lockup latches on their
+       tree level and a clock cell at every macro port; the clock report
+       passes and the planted clock fault is caught; SIGNOFF OPEN with 27
+       checks passed
+     - +0.166 ns (every mode and corner)
+     - 0
+     - +0.076 ns
+     - 314 edges, none short of tracks
+     - 0 router markers; DRC clean
+     - die 6.452 mm2, core 3.236 mm2, cells 1.265 mm2, utilization 59.8%

@@ -9,12 +9,12 @@ brx_chip,core_area_um2,3.23611e+06
 brx_chip,die_area_um2,6.4516e+06
 brx_chip,excepted_endpoints,9234
 brx_chip,exceptions,31
-brx_chip,hold_slack_ns,0.073759
+brx_chip,hold_slack_ns,0.07561
 brx_chip,max_delays_ns,58.138
 brx_chip,multicycles,9
 brx_chip,period_ns,8.138
 brx_chip,power_mw,46.626
-brx_chip,setup_slack_ns,0.443426
+brx_chip,setup_slack_ns,0.165997
 brx_chip,synth_cells,66157
 brx_chip,timed_endpoints,67495
 brx_chip,wire_length_um,4.46603e+06

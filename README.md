@@ -19,35 +19,33 @@ times: for the equalizer's preset (design review S1) and training step
 after which each channel keeps three burst entries and every soft reset
 reaches the core's reset synchronizers through a core flop. The layout was
 rebuilt at the fixed outline after each change. It is routed to a filled
-GDS with its seal ring, and the whole sign-off gives SIGNOFF OPEN with 27 checks
-passed ([runs/signoff13](runs/signoff13.rst)). Every check passes (function, timing
-in every mode and corner, static drop, DRC with density rules, LVS,
-antennas, equivalence, gate-level simulation with BIST on the final
-netlist, coverage and crossings) except four items listed in
-`signoff/pending`: sign-off counts the bond pads as signal wiring above
-Metal5; decisions under a strong carrier miss their goal in some random
-scenes; the mutation score is 80% against a bar of 85%, with two new
-survivors that are equivalent at the pins; and one of the three planted
-faults cannot be judged while the project's clock report fails. That
-report, one of the project's own scripts, fails on the macro clock lead of
-three read registers of `u_fs1` (0.43 and 0.45 ns against 0.2 to 0.4 ns).
-Sign-off's own skew figure, which it does not judge, reads 0.610 ns against
-the specification's 0.6 ns, where the project's report reads 0.485 ns.
+GDS with its seal ring, built by `make signoff` from a fresh clone of
+commit `9dd2c93`. Its sign-off failed only on the pending row of a planted
+fault that is now caught and on the record of a setup slack that moved,
+and a second whole run on the same build, with that row removed and the
+record renewed, gives SIGNOFF OPEN with 27 checks passed
+([runs/signoff14](runs/signoff14.rst)). Every
+check passes (function, timing in every mode and corner, clocks, static
+drop, DRC with density rules, LVS, antennas, equivalence, gate-level
+simulation with BIST on the final netlist, coverage, crossings and the
+planted faults) except three items listed in `signoff/pending`: sign-off
+counts the bond pads as signal wiring above Metal5; decisions under a
+strong carrier miss their goal in some random scenes; and the mutation
+score is 80% against a bar of 85%, with two survivors that are equivalent
+at the pins. The project's own scripts pass, the clock report among them.
 Three checks do not apply: frozen and rebuilt, which judge an ECO, and
-levels, which judges a hierarchy.
+levels, which judges a hierarchy; in the fresh clone the lock check found
+no locked limits to compare and did not apply either.
 
 ## Targets and results
 
 Figures are from the run named in each row: `bench` is the bench under
-sign-off, `signoff13` the whole sign-off with `--record` on the layout built
-from the RTL of commit `baf270f` with the flow of commit `7a26562`, and
-`own` the project's scripts on that layout. That layout was built in a
-working checkout, with its route stage run again from the saved global
-route after the change of the routed setup repair; it has not yet been
-rebuilt by `make signoff` from a fresh clone. `.ci/run` passed 6 of 6 steps
-in a fresh clone of commit `87d125b`, the run record's, with an empty HOME,
-in about 14 minutes (843 s in its steps). The figures of the layout before these changes are in
-[runs/signoff11](runs/signoff11.rst) and [runs/signoff12](runs/signoff12.rst).
+sign-off, `signoff14` the whole sign-off on the build that `make signoff`
+made in a fresh clone of commit `9dd2c93` (RTL of commit `baf270f`), and
+`own` the project's scripts that `make signoff` ran on that build. `.ci/run` passed 6 of 6 steps in a fresh
+clone of commit `9dd2c93` with an empty HOME, in about 13 minutes (772 s in
+its steps). The figures of the layout before these changes are in
+[runs/signoff13](runs/signoff13.rst).
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
@@ -55,25 +53,25 @@ in about 14 minutes (843 s in its steps). The figures of the layout before these
 | Solver, idle | 1,000 cycles or less from the strobe | 470 | bench `solver` |
 | Solver, two strobes together | 2,457 cycles (20 us) or less | 865 | bench `solver` |
 | Decisions under a strong carrier | all correct | not met: 52 of 5,600 wrong, all in two of six random scenes (first scene 0 of 200, 175 before design review S1); the model finds wrong decisions in 22 of 96 such scenes at order 8 (537 of 86,400) | bench `carrier`; `python3 tests/carrier_scenes.py` |
-| Static drop, worst rail, 1.25 times the virus power | 2% (1.6% at 1x) | 0.12% (1.16 mV, 0.10% at 1x, VSS); VDD 0.10% | signoff13 `ir` (46.6 mW workload), own drop report on signoff13 |
-| Clock buffers and gates, 1.25 times | 1.5% | 0.12%, worst of 2,550 clock cells | own drop report |
-| Grid current density, 1.25 times the virus current | none stated; held to the technology LEF's DC limits | 25.6% of the limit at worst (Metal1 of VDD); vias at 14.1% or under | own current-density report on signoff13 |
-| Insertion delay from the pad | 3.5 ns | 2.45 ns (clk_core); clk_smp 1.30 ns, clk_cfg 1.02 ns | own clock report (slow) |
-| Skew, macro clock pins included | 0.6 ns | clk_core 0.49 ns, clk_smp 0.07 ns, clk_cfg 0.003 ns (sign-off's own figure reads 0.610 ns, over the target, see below) | own clock report (slow) |
-| Macro clock lead over read registers | 0.2 to 0.4 ns | not met: 0.26 to 0.45 ns; three read registers of `u_fs1` at 0.43 and 0.45 ns, every other one inside | own clock report (slow) |
-| Setup and hold, every mode and corner | no negative slack | +0.443 ns setup, +0.074 ns hold | signoff13 `slack` |
+| Static drop, worst rail, 1.25 times the virus power | 2% (1.6% at 1x) | 0.13% (1.23 mV, 0.10% at 1x, VSS); VDD 0.11% | signoff14 `ir` (46.4 mW workload), own drop report on signoff14 |
+| Clock buffers and gates, 1.25 times | 1.5% | 0.13%, worst of 2,559 clock cells | own drop report |
+| Grid current density, 1.25 times the virus current | none stated; held to the technology LEF's DC limits | 28.1% of the limit at worst (Metal1 of VDD); vias at 14.0% or under | own current-density report on signoff14 |
+| Insertion delay from the pad | 3.5 ns | 2.45 ns (clk_core); clk_smp 1.28 ns, clk_cfg 0.98 ns | own clock report (slow) |
+| Skew, macro clock pins included | 0.6 ns | clk_core 0.51 ns, clk_smp 0.14 ns, clk_cfg 0.02 ns, each sink at its active edge; sign-off's `clock_skew_ns`, registers only, 0.440 ns | own clock report (slow); signoff14 `clocks` |
+| Macro clock lead over read registers | 0.2 to 0.4 ns | 0.227 to 0.343 ns over all 400 read registers | own clock report (slow) |
+| Setup and hold, every mode and corner | no negative slack | +0.166 ns setup, +0.076 ns hold | signoff14 `slack` |
 | Decision feedback subtract-and-slice | one cycle | one cycle in the RTL | equalizer chapter |
-| Cells | about 32,000 (ceiling 64,000) | 63,823 logic (sign-off's bar 96,000), 66,157 all at synthesis, order 8; 77,870 placed | synthesis; signoff13 `size` |
-| Utilization at freeze | 52% | 51.96% at synthesis of the frozen design; 59.9% after layout with the equalizer and queue changes | [runs/freeze](runs/freeze.rst), signoff13 |
-| Die | fixed at freeze | 2,540 x 2,540 um, 6,451,600 um2 | signoff13 `goals` |
+| Cells | about 32,000 (ceiling 64,000) | 63,823 logic (sign-off's bar 96,000), 66,157 all at synthesis, order 8; 76,877 placed | synthesis; signoff14 `size` |
+| Utilization at freeze | 52% | 51.96% at synthesis of the frozen design; 59.8% after layout with the equalizer and queue changes | [runs/freeze](runs/freeze.rst), signoff14 |
+| Die | fixed at freeze | 2,540 x 2,540 um, 6,451,600 um2 | signoff14 `goals` |
 | Placement density | channel 65%, bands 55% (60% and 50% before the equalizer change) | channel 63.6%, north 52.9%, south 12.1% | detailed placement of the final layout (`brx_placement.rpt`) |
-| Routing | Metal1 to Metal5 for signals | 0 router violations; no signal wire above Metal5 | signoff13 `routing`, own layer check |
-| Equivalence, final netlist | proved | equivalent to the RTL, proved with the scan enable low; equivalent to the synthesized netlist, proved | own equivalence job; signoff13 `equiv` |
-| Coverage, mutants | 90% lines and branches; the tool's bars | 98.2%, 96.7%; not met: 80.0% of mutants (24 of 30, bar 85%), 90.0% in control logic | signoff13 |
-| LVS | clean | clean, 25 of 25 | signoff13 |
-| DRC | clean | clean, density rules on | signoff13 |
-| Antennas | none | none; none in the GDS with diodes counted strictly either | signoff13; own GDS antenna check |
-| Gate-level runs, BIST on the final netlist | pass | 24 of 24 | signoff13 `gatesim` |
+| Routing | Metal1 to Metal5 for signals | 0 router violations; no signal wire above Metal5 | signoff14 `routing`, own layer check |
+| Equivalence, final netlist | proved | equivalent to the RTL, proved with the scan enable low; equivalent to the synthesized netlist, proved | own equivalence job; signoff14 `equiv` |
+| Coverage, mutants | 90% lines and branches; the tool's bars | 98.2%, 96.7%; not met: 80.0% of mutants (24 of 30, bar 85%), 90.0% in control logic | signoff14 |
+| LVS | clean | clean, 25 of 25 | signoff14 |
+| DRC | clean | clean, density rules on | signoff14 |
+| Antennas | none | none; none in the GDS with diodes counted strictly either | signoff14; own GDS antenna check |
+| Gate-level runs, BIST on the final netlist | pass | 24 of 24 | signoff14 `gatesim` |
 | Four-state run, scan shift | no unknown control output; every chain shifts | pass; 2 chains of 4,593 flops each | own scripts |
 
 ## What is closed and what is open
@@ -84,7 +82,8 @@ and the burst queue and reset faults, the self-checking testbench (twelve
 runs under sign-off and the `queue` run beside them, all bit-exact with the
 model), coverage, constraints for the three modes, synthesis, the floorplan
 with its frozen outline, pad ring, power grid, scan insertion, the designed
-clock trunk, routing (but for sign-off's top-layer item below), antenna
+clock trunk and tree (insertion, skew and macro lead), routing (but for
+sign-off's top-layer item below), antenna
 repair, fill, GDS, DRC, LVS, equivalence, the reset-domain check, static
 drop, the grid's current density, and the hand-off views, with one SDC for
 each sign-off mode, the power-virus activity as SAIF, the drop reports at
@@ -93,17 +92,6 @@ builds all of it from a clean checkout.
 
 Open, each listed in `signoff/pending` or in the run records:
 
-- The project's clock report fails on the macro clock lead of three read
-  registers of `u_fs1`: 0.429 ns at `a_dout[8]` and 0.450 ns at `b_dout[8]`
-  and `b_dout[9]`, against 0.2 to 0.4 ns at the slow corner. Both lead
-  cells take a leaf that comes up to 0.14 ns after those of the ports'
-  other lead cells, so no lead cell mends it (0.445 ns with
-  `sg13g2_buf_8`), and the routed clock ECO chooses masters only; a leaf
-  50 um away would give about 0.32 ns by the arrivals, untried
-  ([runs/signoff13](runs/signoff13.rst)). Sign-off's timing
-  of these paths passes. While the report fails, sign-off's planted fault
-  `late_read_register`, which must turn a passing report into a failing
-  one, cannot be judged, and it is listed in `signoff/pending` too.
 - The mutation score over all modules is 80% (24 of 30) against sign-off's
   bar of 85%. The draw of the current RTL holds two new survivors, the
   close of entry 1 in the burst queue and the clear of `u_smp_seen`, that
@@ -112,7 +100,7 @@ Open, each listed in `signoff/pending` or in the run records:
   90% (verification plan, Surviving mutants).
 - Sign-off's top-layer check counts the 62 bond pads (the ports, on
   TopMetal2) as signal wiring above Metal5 (a `tool:` row, retried on
-  signoff 1.6d in signoff4 to signoff13 and twice in
+  signoff 1.6d in signoff4 to signoff14 and twice in
   [runs/routing1](runs/routing1.rst), and alone before and after
   signoff9 and before signoff11 and signoff12); sign-off's own wire
   lengths on TopMetal1 and TopMetal2 are zero, and the project's layer
@@ -161,23 +149,16 @@ Open, each listed in `signoff/pending` or in the run records:
   `smp_reset`), and a one-off run of the open timer with those arcs
   enabled found the paths that had depended on them
   ([runs/signoff13](runs/signoff13.rst)); no project script repeats it.
-- The skew target is met by the project's clock report at 0.485 ns over
-  all `clk_core` sinks (clock tree chapter), and the report holds `clk_smp`
-  and `clk_cfg` to the same 0.6 ns; it compares the rising edge at every
-  sink. Sign-off's `clock_skew_ns` figure, which it does not judge, reads
-  0.610 ns on this layout, 10 ps over the specification's 0.6 ns (0.588 ns
-  on the layout of signoff11). It is the largest spread in any clock with
-  each sink at its active edge, and it is set by the two scan lockup
-  latches, one each in `clk_smp` and `clk_cfg`, which open on the falling
-  edge ([runs/signoff8](runs/signoff8.rst)). By sign-off's figure the
-  target is not met.
-- Setup holds at +0.443 ns at the slow corner. The setup repair on the
-  routed design aims at 0.5 ns because the router's extraction reads less
-  wire capacitance than sign-off's ([runs/signoff11](runs/signoff11.rst));
-  on this layout the router put setup at +0.627 ns before it, and it
-  changed nothing. The margin that the router needs is a measured offset,
-  not a model of sign-off's extraction, and the project checks the result
-  only with sign-off's slack.
+- Setup holds at +0.166 ns at the slow corner, on a path of the solver
+  (`phase[1]` to `order[3]`) whose last cells, an `sg13g2_a22oi_1` and an
+  `sg13g2_buf_1`, each drive a long wire. The setup repair on the routed
+  design aims at 0.5 ns because the router's extraction reads less wire
+  capacitance than sign-off's ([runs/signoff11](runs/signoff11.rst)); it
+  found setup at -0.059 ns and left +0.530 ns, where the router's
+  extraction reads this path at +0.839 ns and sign-off's at +0.166 ns
+  ([runs/signoff14](runs/signoff14.rst)). The margin that the router needs
+  is a measured offset, not a model of sign-off's extraction, and the
+  project checks the result only with sign-off's slack.
 
 ## Using the repository
 
