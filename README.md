@@ -42,9 +42,9 @@ no locked limits to compare and did not apply either.
 Figures are from the run named in each row: `bench` is the bench under
 sign-off, `signoff14` the whole sign-off on the build that `make signoff`
 made in a fresh clone of commit `9dd2c93` (RTL of commit `baf270f`), and
-`own` the project's scripts that `make signoff` ran on that build. `.ci/run` passed 6 of 6 steps in a fresh
-clone of commit `9dd2c93` with an empty HOME, in about 13 minutes (772 s in
-its steps). The figures of the layout before these changes are in
+`own` the project's scripts that `make signoff` ran on that build.
+`.ci/run` passed 6 of 6 steps in a fresh clone of commit `f4e01bb`, the run
+record's, with an empty HOME, in about 12 minutes (725 s in its steps). The figures of the layout before these changes are in
 [runs/signoff13](runs/signoff13.rst).
 
 | Target | Specification | Result | Run |
